@@ -51,7 +51,7 @@ set_input_delay {*}$outside -min 0 $command_in
 
 # reset, scan and error flags
 set other_in [get_ports {rst_n scan_en scan_in*}]
-set other_out [get_ports {err_parity err_cmd err_tags scan_out*}]
+set other_out [get_ports {err_* scan_out*}]
 set_input_delay {*}$outside -max [expr {$period / 2.0}] $other_in
 set_input_delay {*}$outside -min 0 $other_in
 set_output_delay {*}$outside -max [expr {$period / 2.0}] $other_out

@@ -5,7 +5,8 @@ The plan was checked against the requirements before design work by working
 concrete cases through it and recomputing its budgets. Each finding below
 gives the case that fails, its severity, the fix now in the plan or the reason
 for none, and the run that covers it. Runs named ``test=...`` are testbench
-runs (``test=random`` with seeds 1 to 3). Every one of them also checks in
+runs (``test=random`` with seeds 1 to 3). A run may chain several tests,
+each from its own reset, because the bench is limited to twelve runs. Every one of them also checks in
 every cycle that each of the 256 tags is exactly once mapped, in flight, held,
 draining or free. R10 and R11 rest on sign-off runs that have not been made
 yet.
@@ -101,7 +102,7 @@ yet.
        flops are cleared from the port directly, so no ready is high while
        the logic is in reset. The cycles around reset, and the first cycle
        after it, are specified.
-     - ``test=reset``, eight resets in mid-traffic, with every port used in
+     - ``test=parity,reset`` (the reset part), eight resets in mid-traffic, with every port used in
        the first cycle after each.
    * - R9
      - Reset left 16 transaction slots with only 4 to 8 contexts to use them.
@@ -155,3 +156,60 @@ yet.
        do not fail the size check. The project's own count holds the block
        to its planned size.
      - First synthesis cell count.
+   * - R15
+     - A transaction ends and its context is reused by a later begin while a
+       branch allocated inside the first transaction is still live. If the
+       slot records kept the old context bit, an abort of the new
+       transaction would free the older branch, and an abort of the branch
+       would keep the new context.
+     - high
+     - Already handled. A context that ends leaves every slot record and
+       every context record one cycle later, including a record written in
+       the cycle it ends, and a freed context can be taken no earlier than
+       that cycle.
+     - ``test=context_reuse``: the older branches outlive the new
+       transaction's abort, and each branch abort drops the new context.
+   * - R16
+     - In shift sign-off ``scan_en`` was held at 1 on its port. OpenSTA then
+       passes no clock through the gates, so about 3,700 gated flops have no
+       clock in shift and no scan-input path in ``func``. Their shift hold
+       would be timed in neither mode.
+     - high
+     - The ``shift`` constraints hold the scan enable pin of each scan flop
+       at 1 and leave the gates' test enables free. A check fails on any
+       register clock pin that no clock reaches in either mode.
+     - ``make check-clocked`` on the placed and final databases, which the
+       old ``shift`` constraints fail (``make test-clocked``). Shift hold at
+       FF in the sign-off run.
+   * - R17
+     - A transaction with 200 writes pins every tag before its end can
+       retire. The core answers ``err_tags`` with an abort, and every retry
+       is aborted the same way, although waiting would let the commit
+       release the held tags.
+     - high
+     - The core answers ``err_tags`` by the age of its oldest context's
+       end. It waits when that end was accepted by rename ahead of the
+       waiting group, and aborts the context otherwise.
+     - ``test=tag_wait``: the core waits, the commit comes and rename goes
+       on. With the end still behind the waiting group, the context is
+       aborted.
+   * - R18
+     - A nested begin or runahead entry with no free enabled context, or no
+       free transaction slot, waits in D in front of the end that would free
+       one. Tags remain, so ``err_tags`` stays low, and rename stops for good.
+     - high
+     - New output ``err_context``, high while a begin waits for a context or
+       a transaction slot. The core answers it as it answers ``err_tags``.
+     - ``test=context_wait``: one enabled context with a nested entry, the
+       fifth nested begin with four contexts, and a begin waiting for a
+       transaction slot. Each is answered and rename goes on.
+   * - R19
+     - The core is not told which context a begin received, yet commit,
+       transaction abort and runahead exit named a context.
+     - medium
+     - Already handled. Every command names the slot of the begin or
+       runahead entry, which ``disp_ckpt_slot`` reports, and the slot
+       manager finds the context by that slot.
+     - ``test=context_naming``: commands naming each begin's slot act on
+       its context under two splits and enable sets, and the slot of a
+       committed begin is illegal.

@@ -51,8 +51,8 @@ in index order.
      - 35
      - M3
    * - South, east of the middle
-     - ``err_parity``, ``err_cmd``, ``err_tags``
-     - 3
+     - ``err_parity``, ``err_cmd``, ``err_tags``, ``err_context``
+     - 4
      - M3
    * - South, east half
      - ``scan_en``, ``scan_in``, ``scan_out``

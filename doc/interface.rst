@@ -105,7 +105,11 @@ Ports
    * - ``err_tags``
      - out
      - 1
-     - High while rename waits for tags that only an abort can return.
+     - High while rename waits for tags that only a command can return.
+   * - ``err_context``
+     - out
+     - 1
+     - High while a begin waits for a transaction slot or a context.
    * - ``scan_en``
      - in
      - 1
@@ -483,8 +487,21 @@ released ``old_tag`` that any active context pins is held instead of freed.
 which the group at the head of D waits for free tags, no abort holds renaming,
 the allocation count equals the commit count, no held tag waits to drain, T1
 holds no non-idle lane and T2 holds no release. No release can then come
-without an abort, so the core must answer with a transaction abort or runahead
-exit of its oldest context.
+without a command.
+
+``err_context`` is driven from a flop. It is 1 in the cycle after a cycle in
+which the group at the head of D holds a transaction begin or runahead entry
+that waits for a free transaction-class slot or a free enabled context, and no
+abort holds renaming. Contexts and their slots are freed only by commands, and
+the command that would free one can belong to an end that is younger than the
+waiting begin.
+
+The core answers either flag by looking at its oldest active context. If that
+context is a transaction whose end was accepted by rename ahead of the waiting
+group, the core waits, because the end retires and its commit frees the
+context, its slot and its held tags. Otherwise the core sends a transaction
+abort or runahead exit naming that context's slot. The answer is the same on a
+retry, which then finds the tags and contexts that the first try left behind.
 
 Command timing
 --------------

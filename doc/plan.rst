@@ -222,9 +222,12 @@ in that cycle against the pins of a committed context is therefore held and
 then drains, and an abort's clear of held tags can land one cycle late. Both
 only delay tags, and neither loses one.
 
-When every remaining tag is held or pinned and rename waits for tags, only an
-abort can return tags, so ``err_tags`` is raised and the core aborts its
-oldest context.
+When every remaining tag is held or pinned and rename waits for tags, only a
+commit or an abort can return tags, so ``err_tags`` is raised. A begin that
+waits for a context or a transaction slot raises ``err_context``, because the
+end that would free one can be younger than the begin. For either flag the
+core waits for the commit of its oldest context if that context's end was
+renamed ahead of the waiting group, and otherwise aborts it.
 
 Slot age is kept in flops in the slot manager. Each slot records the contexts
 active at its allocation, other than the one it begins, so a branch abort
@@ -323,7 +326,12 @@ of "A Quad-Issue Out-of-Order RISC CPU" (Figure 3), which qualify the local
 clock of a register set. The flow's constraints leave ``scan_en`` free,
 because OpenSTA passes no clock edge through an ASAP7 clock gate whose test
 enable is held at 1, and the gated flops would lose their hold repair in
-shift. The sign-off modes set it by case analysis.
+shift. The ``func`` mode holds ``scan_en`` at 0 on its port. The ``shift``
+mode holds the scan enable pin of every scan flop at 1 and leaves the gates'
+test enables free, so that every register keeps its clock in both modes and
+the shift paths behind the gates are timed for hold. A check reads each
+mode's constraints on the placed and on the final database and fails on any
+register clock pin that no clock reaches.
 
 After synthesis every ``DFFHQNx*`` becomes the ``SDFHx*`` of the same size and
 threshold voltage. Scan uses eight chains of equal length, 816 or 817
@@ -553,7 +561,7 @@ given as shares of the die width, and lengths are those of commit 6c301d6.
      - 36 um
    * - South, 62% to 66%
      - ``err_*``
-     - 3
+     - 4
      - 10 um
    * - South, 68% to 88%
      - ``scan_*``

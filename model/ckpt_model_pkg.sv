@@ -36,6 +36,7 @@ package ckpt_model_pkg;
     bit           err_parity;
     bit           err_cmd;
     bit           err_tags;
+    bit           err_context;
     logic [27:0]  flip_mask;
   } port_sample_t;
 
@@ -61,6 +62,15 @@ package ckpt_model_pkg;
     longint     index;
     logic [7:0] tag;
   } alloc_t;
+
+  // err_context of a cycle that tells whether a group hidden behind the dispatch port had already been
+  // renamed: it was renamed before edge at (renamed set), or at edge at or later; checked against the
+  // group's rename edges once it reaches the port
+  typedef struct packed {
+    longint at;
+    int     group_id;
+    bit     renamed;
+  } context_doubt_t;
 
   // a tag in the free list, usable by a rename at an edge after ready_edge
   typedef struct packed {
@@ -233,6 +243,11 @@ package ckpt_model_pkg;
     int           stall_run;
     int           stall_group;
 
+    bit           abort_opcode_at[longint];
+    bit           legal_abort_at[longint];
+    context_doubt_t context_doubts[$];
+    longint       squash_log[$];
+
     // statistics
     int           stat_groups;
     int           stat_lanes;
@@ -242,6 +257,9 @@ package ckpt_model_pkg;
     int           stat_discarded;
     int           stat_parity;
     int           stat_tags_high;
+    int           stat_context_high;
+    int           stat_context_settled;
+    int           stat_context_open;
     int           stat_held;
     int           stat_drained;
     int           stat_passed_restore;
@@ -338,6 +356,10 @@ package ckpt_model_pkg;
       tags_low_run = 0;
       stall_run = 0;
       stall_group = -1;
+      abort_opcode_at.delete();
+      legal_abort_at.delete();
+      settle_discarded_doubts();
+      squash_log.delete();
     endfunction
 
     // slot and context views
@@ -439,10 +461,51 @@ package ckpt_model_pkg;
       return lowest_free_slot(0, rho) >= 0 && lowest_free_context(rho) >= 0;
     endfunction
 
+    function int free_transaction_slots(longint rho);
+      int t = tx_at(rho);
+      int n = 0;
+      for (int s = 0; s < 64; s++)
+        if (!is_branch_class(s, t) && slot_free_at(s, rho))
+          n++;
+      return n;
+    endfunction
+
+    function int free_contexts(longint rho);
+      int n = 0;
+      for (int c = 0; c < pin_contexts; c++)
+        if (!ctx[c].active && ctx[c].freed_edge <= rho && enabled_at(rho, c))
+          n++;
+      return n;
+    endfunction
+
+    function bit takes_context(logic [107:0] uop);
+      int ck = group_ckpt_lane(uop);
+      return ck >= 0 && lane_kind(uop, ck) != KIND_BRANCH;
+    endfunction
+
+    // a begin or runahead entry at the head of D that finds no transaction slot or no context at edge rho,
+    // after taken begins renamed out of sight; before the context count is known every context is free
+    function bit context_wait(logic [107:0] uop, longint rho, int taken);
+      if (!takes_context(uop) || pin_contexts == 0)
+        return 0;
+      return free_transaction_slots(rho) <= taken || free_contexts(rho) <= taken;
+    endfunction
+
+    // whether a group may have been renamed at edge rho, erring towards yes
+    function bit could_rename(logic [107:0] uop, longint rho);
+      int ck = group_ckpt_lane(uop);
+      if (group_need(uop) > free_upper())
+        return 0;
+      if (ck >= 0 && lane_kind(uop, ck) == KIND_BRANCH)
+        return lowest_free_slot(1, rho) >= 0 && branch_span_state(rho) != 1;
+      return !context_wait(uop, rho, 0);
+    endfunction
+
     // squash and restore
 
     function void squash_after(longint pos);
       lane_t keep[$];
+      squash_log.push_back(pos);
       foreach (inflight[i])
         if (inflight[i].pos <= pos)
           keep.push_back(inflight[i]);
@@ -556,6 +619,8 @@ package ckpt_model_pkg;
       end
       stat_discarded += pending.size();
       pending.delete();
+      settle_discarded_doubts();
+      legal_abort_at[e] = 1;
       last_abort_edge = e;
       abort_measured = 0;
     endfunction
@@ -882,6 +947,7 @@ package ckpt_model_pkg;
         rho_min = hi;
         rho_max = hi;
       end
+      settle_context_doubts(g.id, rho_min, rho_max);
 
       // abort latency: edge loading the first group renamed on the restored map
       if (!abort_measured && g.accept_edge > last_abort_edge) begin
@@ -1101,6 +1167,84 @@ package ckpt_model_pkg;
                        inflight.size()));
     endfunction
 
+    // err_context of the cycle that ends at edge now-1. The group that reached the dispatch port at this
+    // step may have left D at that edge (or_clear). The oldest group not yet seen may be waiting in D or
+    // may already sit behind the port group, and then the next one is the head of D.
+    function void check_context_flag(port_sample_t s, bit renamed_now);
+      longint x = now - 1;
+      bit or_clear = renamed_now && last_rho_hi == x;
+      bit hold = abort_opcode_at.exists(x - 1) || legal_abort_at.exists(x - 2);
+      bit waiting = 0;
+      bit renamed = 0;
+      bit hidden = 0;
+      if (s.err_context)
+        stat_context_high++;
+      if (hold || (renamed_now && last_rho_lo == x)) begin
+        if (s.err_context)
+          fail("err_context high with no begin waiting at the head of D");
+        return;
+      end
+      if (pending.size() > 0 && pending[0].accept_edge <= x - 1)
+        waiting = context_wait(pending[0].uop, x, 0);
+      hidden = s.disp_valid && pending.size() > 0 && pending[0].accept_edge <= x - 2 &&
+               (!renamed_now || last_rho_lo <= x - 2) && could_rename(pending[0].uop, x - 1);
+      if (hidden && pending.size() > 1 && pending[1].accept_edge <= x - 1)
+        renamed = context_wait(pending[1].uop, x, takes_context(pending[0].uop));
+      if ((!hidden || renamed == waiting) && (!or_clear || !waiting)) begin
+        if (s.err_context != waiting)
+          fail($sformatf("err_context %0d, expected %0d (%0d transaction slots and %0d contexts free at edge %0d)",
+                         s.err_context, waiting, free_transaction_slots(x), free_contexts(x), x));
+        return;
+      end
+      begin
+        bit in_decode = (or_clear && !s.err_context) || s.err_context == waiting;
+        bit behind_port = hidden && s.err_context == renamed;
+        if (!in_decode && !behind_port)
+          fail($sformatf("err_context %0d fits neither a waiting nor a renamed group %0d", s.err_context, pending[0].id));
+        else if (in_decode && behind_port)
+          stat_context_open++;
+        else
+          context_doubts.push_back('{at: x, group_id: pending[0].id, renamed: behind_port});
+      end
+    endfunction
+
+    // the edges at which the flag says group id was renamed must overlap those that dispatch allows;
+    // a group discarded by an abort is only held to the flag's own consistency
+    function void settle_context_doubts(int id, longint rho_min, longint rho_max);
+      context_doubt_t left[$];
+      longint lo = rho_min;
+      longint hi = rho_max;
+      int n = 0;
+      foreach (context_doubts[i]) begin
+        context_doubt_t d = context_doubts[i];
+        if (d.group_id != id) begin
+          left.push_back(d);
+          continue;
+        end
+        n++;
+        if (d.renamed && d.at - 1 < hi)
+          hi = d.at - 1;
+        if (!d.renamed && d.at > lo)
+          lo = d.at;
+      end
+      context_doubts = left;
+      if (n == 0)
+        return;
+      stat_context_settled += n;
+      if (lo > hi)
+        fail($sformatf("err_context says group %0d was renamed at edge %0d to %0d, but dispatch allows %0d to %0d",
+                       id, lo, hi, rho_min, rho_max));
+    endfunction
+
+    function void settle_discarded_doubts();
+      int ids[$];
+      foreach (context_doubts[i])
+        if (!(context_doubts[i].group_id inside {ids}))
+          ids.push_back(context_doubts[i].group_id);
+      foreach (ids[i])
+        settle_context_doubts(ids[i], -64'sd1 <<< 40, 64'sd1 <<< 40);
+    endfunction
+
     // err_tags: judged only after its inputs have been steady for a few edges
 
     function void update_tag_wait();
@@ -1205,9 +1349,9 @@ package ckpt_model_pkg;
       if (now >= reset_low_edge + 1 && (s.dec_ready || s.ret_ready || s.disp_valid))
         fail($sformatf("ready or valid high in reset: dec_ready %0d ret_ready %0d disp_valid %0d",
                        s.dec_ready, s.ret_ready, s.disp_valid));
-      if (now >= reset_low_edge + 2 && (s.err_cmd || s.err_parity || s.err_tags))
-        fail($sformatf("error flag high in reset: err_cmd %0d err_parity %0d err_tags %0d",
-                       s.err_cmd, s.err_parity, s.err_tags));
+      if (now >= reset_low_edge + 2 && (s.err_cmd || s.err_parity || s.err_tags || s.err_context))
+        fail($sformatf("error flag high in reset: err_cmd %0d err_parity %0d err_tags %0d err_context %0d",
+                       s.err_cmd, s.err_parity, s.err_tags, s.err_context));
     endfunction
 
     function void trace(port_sample_t s);
@@ -1221,13 +1365,14 @@ package ckpt_model_pkg;
         line = {line, $sformatf(" ret%s %h", s.ret_ready ? "+" : "-", s.ret_uop)};
       if (s.cmd_valid)
         line = {line, $sformatf(" cmd %s %0d", op_name(int'(s.cmd_data[31:28])), s.cmd_data[5:0])};
-      if (s.err_cmd || s.err_parity || s.err_tags)
-        line = {line, $sformatf(" err c%0d p%0d t%0d", s.err_cmd, s.err_parity, s.err_tags)};
+      if (s.err_cmd || s.err_parity || s.err_tags || s.err_context)
+        line = {line, $sformatf(" err c%0d p%0d t%0d x%0d", s.err_cmd, s.err_parity, s.err_tags, s.err_context)};
       $display("%s", line);
     endfunction
 
     function void normal_step(port_sample_t s);
       bit first_after_reset = (now == reset_high_edge + 1);
+      bit renamed_now = 0;
       int unseen;
       if (verbose > 1)
         trace(s);
@@ -1298,9 +1443,11 @@ package ckpt_model_pkg;
           fail($sformatf("dispatch group %0d changed while disp_ready was low", head_id));
       end else if (s.disp_valid) begin
         process_rename(s);
+        renamed_now = 1;
       end
       if (s.disp_valid && s.disp_ready && head_valid)
         deliver_head();
+      check_context_flag(s, renamed_now);
 
       // command of the previous edge, then this edge's retire group and decode group
       if (cmd_pending) begin
@@ -1325,8 +1472,11 @@ package ckpt_model_pkg;
         if (op >= 1 && op <= 4) begin
           ret_low_until = now + 2;
           last_abort_opcode_edge = now;
+          abort_opcode_at[now] = 1;
         end
       end
+      abort_opcode_at.delete(now - 8);
+      legal_abort_at.delete(now - 8);
 
       check_conservation();
       update_tag_wait();
@@ -1453,6 +1603,8 @@ package ckpt_model_pkg;
                stat_discarded, stat_parity, stat_held, stat_drained, stat_passed_restore, stat_tags_high);
       $display("model: %0d tags taken out of free-list order, %0d released through a drain after a commit",
                stat_out_of_order, stat_late_unpin);
+      $display("model: %0d cycles err_context, %0d judged against a hidden group's rename edges, %0d open to either value",
+               stat_context_high, stat_context_settled, stat_context_open);
       $display("model: first cycle after reset: %0d decode, %0d retire groups taken, %0d commands",
                stat_first_cycle[0], stat_first_cycle[1], stat_first_cycle[2]);
     endfunction

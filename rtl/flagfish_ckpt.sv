@@ -20,6 +20,7 @@ module flagfish_ckpt #(
   output logic         err_parity,
   output logic         err_cmd,
   output logic         err_tags,
+  output logic         err_context,
   input  logic         scan_en,
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
@@ -133,6 +134,7 @@ module flagfish_ckpt #(
     .disp_lane_valid (disp_lane_valid),
     .disp_ckpt_valid (disp_ckpt_valid),
     .disp_ckpt_slot  (disp_ckpt_slot),
+    .err_context     (err_context),
     .group           (group),
     .group_valid     (group_valid),
     .take            (take)

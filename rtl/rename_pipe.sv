@@ -24,7 +24,8 @@ module rename_pipe (
   output logic [5:0]   disp_ckpt_slot,
   output logic [107:0] group,
   output logic         group_valid,
-  output logic         take
+  output logic         take,
+  output logic         err_context
 );
 
   logic [107:0] waiting;
@@ -86,6 +87,15 @@ module rename_pipe (
       dec_ready <= 1'b1;
     else
       dec_ready <= ~(group_valid_next & waiting_valid_next);
+  end
+
+  // a begin that waits on a context or transaction slot can wait on an end
+  // behind itself, which only the core can resolve
+  always_ff @(posedge clk) begin
+    if (reset)
+      err_context <= 1'b0;
+    else
+      err_context <= group_valid & is_begin & ~transaction_ok & ~abort_hold;
   end
 
   // dispatch register, head entry drives the ports

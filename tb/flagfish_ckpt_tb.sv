@@ -19,6 +19,7 @@ interface flagfish_ckpt_if (input logic clk);
   logic         err_parity;
   logic         err_cmd;
   logic         err_tags;
+  logic         err_context;
   logic         scan_en = 0;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
@@ -31,17 +32,63 @@ package flagfish_bench_pkg;
   class resolver;
     longint due[64];
     int     group_seen[64];
+    int     end_group[64];
+    int     end_owner[64];
+    longint end_retired[64];
 
     function new();
-      foreach (group_seen[i])
+      foreach (group_seen[i]) begin
         group_seen[i] = -1;
+        end_owner[i] = -1;
+      end
+    endfunction
+
+    // the transaction of slot t ends with group end_id, and the core commits it once that group has retired
+    function void set_end(ckpt_model m, int t, int end_id);
+      end_owner[t] = m.slots[t].group_id;
+      end_group[t] = end_id < m.slots[t].group_id ? m.slots[t].group_id : end_id;
+      end_retired[t] = -1;
+    endfunction
+
+    function bit has_end(ckpt_model m, int t);
+      return end_owner[t] >= 0 && m.slots[t].live && m.slots[t].group_id == end_owner[t];
+    endfunction
+
+    // an abort that squashes the end leaves the transaction without one
+    function void forget_squashed(ckpt_model m);
+      while (m.squash_log.size() > 0) begin
+        longint pos = m.squash_log.pop_front();
+        foreach (end_owner[t])
+          if (end_owner[t] >= 0 && longint'(end_group[t]) * 8 + 7 > pos)
+            end_owner[t] = -1;
+      end
+    endfunction
+
+    function bit end_retired_now(ckpt_model m, int t);
+      if (m.pending.size() > 0 && m.pending[0].id <= end_group[t])
+        return 0;
+      return m.inflight.size() == 0 || m.inflight[0].pos > longint'(end_group[t]) * 8 + 7;
+    endfunction
+
+    // the transaction whose commit is due, -1 when none
+    function int commit_due(ckpt_model m, longint cycle, int delay, int skip);
+      int best = -1;
+      for (int t = 0; t < 64; t++) begin
+        if (!has_end(m, t) || t == skip)
+          continue;
+        if (end_retired[t] < 0 && end_retired_now(m, t))
+          end_retired[t] = cycle;
+        if (end_retired[t] >= 0 && cycle - end_retired[t] >= delay && (best < 0 || m.slots[t].pos < m.slots[best].pos))
+          best = t;
+      end
+      return best;
     endfunction
 
     function int pick(ckpt_model m, longint cycle, bit branches, bit contexts, bit all_now, int skip, int keep,
                       int branch_delay, int context_delay);
       int best = -1;
       for (int x = 0; x < 64; x++) begin
-        if (!m.slots[x].live || !m.slots[x].delivered || x == skip || x == keep)
+        if (!m.slots[x].live || !m.slots[x].delivered || x == skip || x == keep || has_end(m, x))
           continue;
         if (group_seen[x] != m.slots[x].group_id) begin
           group_seen[x] = m.slots[x].group_id;
@@ -63,47 +110,111 @@ package flagfish_bench_pkg;
   // settings that scenarios change while the drivers run sit behind a handle, because the simulator
   // drops a store to a member of its own object when the same task overwrites it after waiting
   class bench_settings;
-    longint       max_cycles = 20000;
-    string        where = "start";
-    bit           dec_auto = 0;
-    int           dec_rate = 100;
-    bit           dec_full = 0;
-    int           branch_pct = 0;
-    int           begin_pct = 0;
-    int           runahead_pct = 0;
-    int           dst0_pct = 15;
-    int           empty_pct = 10;
-    int           dep_pct = 40;
-    int           multi_kind_pct = 0;
-    longint       dec_force_until = 0;
-    int           disp_ready_pct = 100;
-    bit           disp_stop = 0;
-    bit           ret_auto = 0;
-    int           ret_rate = 100;
-    int           ret_scatter_pct = 50;
-    int           ret_hold_pct = 10;
-    bit           ret_full = 0;
-    longint       ret_stop_pos = 64'sh7fffffffffffffff;
-    bit           resolve_auto = 0;
-    int           resolve_min = 1;
-    int           resolve_max = 8;
-    int           mispredict_pct = 0;
-    bit           ctx_auto = 0;
-    int           ctx_min = 20;
-    int           ctx_max = 100;
-    int           ctx_abort_pct = 20;
-    bit           answer_tags = 0;
-    int           exception_permille = 0;
-    int           illegal_permille = 0;
-    bit           quiesce = 0;
-    bit           window_on = 0;
-    int           keep_slot = -1;
-    logic [27:0]  flip_mask = '0;
+    longint       max_cycles;
+    string        where;
+    bit           dec_auto;
+    int           dec_rate;
+    bit           dec_full;
+    int           branch_pct;
+    int           begin_pct;
+    int           runahead_pct;
+    int           dst0_pct;
+    int           empty_pct;
+    int           dep_pct;
+    int           multi_kind_pct;
+    longint       dec_force_until;
+    int           disp_ready_pct;
+    bit           disp_stop;
+    bit           ret_auto;
+    int           ret_rate;
+    int           ret_scatter_pct;
+    int           ret_hold_pct;
+    bit           ret_full;
+    longint       ret_stop_pos;
+    bit           resolve_auto;
+    int           resolve_min;
+    int           resolve_max;
+    int           mispredict_pct;
+    bit           ctx_auto;
+    int           ctx_min;
+    int           ctx_max;
+    int           ctx_abort_pct;
+    bit           answer_flags;
+    int           exception_permille;
+    int           illegal_permille;
+    bit           quiesce;
+    bit           window_on;
+    int           keep_slot;
+    logic [27:0]  flip_mask;
+    int           commit_delay;
+    longint       start_cycle;
+
+    function new();
+      defaults();
+    endfunction
+
+    // every test of a run starts from these
+    function void defaults();
+      max_cycles = 20000;
+      where = "start";
+      dec_auto = 0;
+      dec_rate = 100;
+      dec_full = 0;
+      branch_pct = 0;
+      begin_pct = 0;
+      runahead_pct = 0;
+      dst0_pct = 15;
+      empty_pct = 10;
+      dep_pct = 40;
+      multi_kind_pct = 0;
+      dec_force_until = 0;
+      disp_ready_pct = 100;
+      disp_stop = 0;
+      ret_auto = 0;
+      ret_rate = 100;
+      ret_scatter_pct = 50;
+      ret_hold_pct = 10;
+      ret_full = 0;
+      ret_stop_pos = 64'sh7fffffffffffffff;
+      resolve_auto = 0;
+      resolve_min = 1;
+      resolve_max = 8;
+      mispredict_pct = 0;
+      ctx_auto = 0;
+      ctx_min = 20;
+      ctx_max = 100;
+      ctx_abort_pct = 20;
+      answer_flags = 0;
+      exception_permille = 0;
+      illegal_permille = 0;
+      quiesce = 0;
+      window_on = 0;
+      keep_slot = -1;
+      flip_mask = '0;
+      commit_delay = 2;
+      start_cycle = 0;
+    endfunction
+  endclass
+
+  // what the core saw and sent, for the checks of the directed tests
+  class core_record;
+    int          last_ckpt_slot = -1;
+    longint      last_cmd_edge = 0;
+    logic [31:0] last_answer = '0;
+    int          sent[16];
+    int          answers[16];
+    int          waits = 0;
+    int          answer_count = 0;
+    int          tags_rises = 0;
+    int          context_rises = 0;
+    bit          tags_seen = 0;
+    bit          context_seen = 0;
   endclass
 
   // the emulated core around the block: decode, dispatch, retirement, branch and context control
   class core_bench;
     bench_settings cfg;
+    core_record   seen;
     virtual flagfish_ckpt_if vif;
     real          period_ns = 1.111;
     string        test_name = "workload";
@@ -146,6 +257,7 @@ package flagfish_bench_pkg;
     int           last_cmd_op = 0;
     int           last_cmd_slot = -1;
     int           cmd_op_now = 0;
+    longint       last_free_cycle = 0;
     port_sample_t observed;
     longint       last_progress = 0;
 
@@ -308,18 +420,46 @@ package flagfish_bench_pkg;
       return op == OP_TX_ABORT || op == OP_RUNAHEAD_EXIT || op == OP_EXCEPTION;
     endfunction
 
-    // command chosen by the core: resolver, contexts, exceptions, illegal ones
+    // the end of a transaction is older than the group waiting at the head of D
+    function bit end_ahead(int t);
+      return resolve.has_end(model, t) && (model.pending.size() == 0 || resolve.end_group[t] < model.pending[0].id);
+    endfunction
+
+    // answer to err_tags or err_context: the core waits while its oldest context is a transaction whose end
+    // is ahead of the waiting group, since that end's commit frees the context and its tags, and otherwise
+    // aborts or exits that context
+    function logic [32:0] flag_answer();
+      int t = oldest_context_slot();
+      int op;
+      if (t < 0 || t == last_cmd_slot)
+        return '0;
+      if (model.slots[t].kind == KIND_BEGIN && end_ahead(t)) begin
+        seen.waits++;
+        return '0;
+      end
+      op = model.slots[t].kind == KIND_RUNAHEAD ? OP_RUNAHEAD_EXIT : OP_TX_ABORT;
+      seen.answers[op]++;
+      seen.answer_count++;
+      seen.last_answer = cmd(op, t);
+      return {1'b1, seen.last_answer};
+    endfunction
+
+    // command chosen by the core: flag answers, commits at ends, resolver, exceptions, illegal ones
     function logic [32:0] auto_command();
       bit retire_blocked = ret_hold && !vif.ret_ready;
       int best = -1;
       if (last_cmd_op >= 1 && last_cmd_op <= 4)
         return '0;
 
-      if (cfg.answer_tags && vif.err_tags && !retire_blocked) begin
-        int t = oldest_context_slot();
-        if (t >= 0 && t != last_cmd_slot)
-          return {1'b1, cmd(model.slots[t].kind == KIND_RUNAHEAD ? OP_RUNAHEAD_EXIT : OP_TX_ABORT, t)};
+      // the flags come from flops and lag a command that frees a context or tags by up to four cycles
+      if (cfg.answer_flags && (vif.err_tags || vif.err_context) && !retire_blocked && cycle - last_free_cycle > 4) begin
+        logic [32:0] answer = flag_answer();
+        if (answer[32])
+          return answer;
       end
+      best = resolve.commit_due(model, cycle, cfg.commit_delay, last_cmd_slot);
+      if (best >= 0)
+        return {1'b1, cmd(OP_COMMIT, best)};
       if (!retire_blocked && permille(cfg.exception_permille))
         return {1'b1, cmd(OP_EXCEPTION)};
       if (permille(cfg.illegal_permille))
@@ -335,7 +475,10 @@ package flagfish_bench_pkg;
         return '0;
       if (model.slots[best].kind == KIND_RUNAHEAD)
         return {1'b1, cmd(OP_RUNAHEAD_EXIT, best)};
-      return {1'b1, cmd(!cfg.quiesce && chance(cfg.ctx_abort_pct) ? OP_TX_ABORT : OP_COMMIT, best)};
+      if (!cfg.quiesce && chance(cfg.ctx_abort_pct))
+        return {1'b1, cmd(OP_TX_ABORT, best)};
+      resolve.set_end(model, best, model.group_counter - 1);
+      return '0;
     endfunction
 
     // illegal commands whose verdict does not hang on a group still inside the block
@@ -392,6 +535,12 @@ package flagfish_bench_pkg;
       end
       if (cmd_op_now >= 1 && cmd_op_now <= 4)
         cfg.dec_force_until = cycle + 4;
+      if (vif.cmd_valid) begin
+        seen.sent[vif.cmd_data[31:28]]++;
+        seen.last_cmd_edge = model.now + 1;
+      end
+      if (vif.cmd_valid && cmd_op_now >= 1 && cmd_op_now <= 7)
+        last_free_cycle = cycle;
       last_cmd_op = cmd_op_now;
 
       // an offer taken at this edge is older than any command; one left waiting must survive the commands
@@ -444,6 +593,7 @@ package flagfish_bench_pkg;
       s.err_parity = vif.err_parity;
       s.err_cmd = vif.err_cmd;
       s.err_tags = vif.err_tags;
+      s.err_context = vif.err_context;
       s.flip_mask = fakeram_fault_pkg::read_flip_mask;
       return s;
     endfunction
@@ -461,7 +611,8 @@ package flagfish_bench_pkg;
       return a.dec_ready != b.dec_ready || a.ret_ready != b.ret_ready || a.disp_valid != b.disp_valid ||
              a.disp_uop != b.disp_uop || a.disp_lane_valid != b.disp_lane_valid ||
              a.disp_ckpt_valid != b.disp_ckpt_valid || a.disp_ckpt_slot != b.disp_ckpt_slot ||
-             a.err_parity != b.err_parity || a.err_cmd != b.err_cmd || a.err_tags != b.err_tags;
+             a.err_parity != b.err_parity || a.err_cmd != b.err_cmd || a.err_tags != b.err_tags ||
+             a.err_context != b.err_context;
     endfunction
 
     task sample_and_step();
@@ -473,6 +624,7 @@ package flagfish_bench_pkg;
       model.step(s);
       if (model.errors > 0)
         fail(model.first_error);
+      resolve.forget_squashed(model);
 
       dec_hold = s.dec_valid && !s.dec_ready && s.rst_n;
       ret_hold = s.ret_valid && !s.ret_ready && s.rst_n;
@@ -482,6 +634,12 @@ package flagfish_bench_pkg;
       end
       if ((s.dec_valid && s.dec_ready) || (s.disp_valid && s.disp_ready) || (s.ret_valid && s.ret_ready) || !s.rst_n)
         last_progress = cycle;
+      if (s.disp_valid && s.disp_ready && s.disp_ckpt_valid)
+        seen.last_ckpt_slot = int'(s.disp_ckpt_slot);
+      seen.tags_rises += s.err_tags && !seen.tags_seen;
+      seen.context_rises += s.err_context && !seen.context_seen;
+      seen.tags_seen = s.err_tags;
+      seen.context_seen = s.err_context;
       if (cfg.window_on) begin
         window_cycles++;
         if (s.disp_valid && s.disp_ready) begin
@@ -494,6 +652,7 @@ package flagfish_bench_pkg;
     function new(virtual flagfish_ckpt_if bus);
       vif = bus;
       cfg = new();
+      seen = new();
       void'($value$plusargs("period_ns=%f", period_ns));
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
@@ -521,28 +680,45 @@ package flagfish_bench_pkg;
         drive();
         #(period_ns * 0.25);
         sample_and_step();
-        if (cycle > cfg.max_cycles)
+        if (cycle - cfg.start_cycle > cfg.max_cycles)
           fail($sformatf("watchdog: test did not finish in %0d cycles", cfg.max_cycles));
         if (cycle - last_progress > 2000)
           fail("watchdog: no transfer on any port for 2000 cycles");
       end
     endtask
 
+    // +test takes one name or several separated by commas, run in turn from their own reset
     task run_test();
+      string names[$];
+      int from = 0;
       wait (started);
-      case (test_name)
-        "workload":  test_workload();
-        "aborts":    test_aborts();
-        "commands":  test_commands();
-        "pins":      test_pins();
-        "exhaust":   test_exhaust();
-        "longtx":    test_long_transaction();
-        "parity":    test_parity();
-        "reset":     test_reset();
-        "random":    test_random();
-        "slots":     test_slots();
-        default:     fail($sformatf("unknown test %s", test_name));
-      endcase
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[i]) begin
+        cfg.defaults();
+        cfg.start_cycle = cycle;
+        $display("test %s from cycle %0d", names[i], cycle);
+        case (names[i])
+          "workload":       test_workload();
+          "aborts":         test_aborts();
+          "commands":       test_commands();
+          "pins":           test_pins();
+          "exhaust":        test_exhaust();
+          "longtx":         test_long_transaction();
+          "parity":         test_parity();
+          "reset":          test_reset();
+          "random":         test_random();
+          "slots":          test_slots();
+          "context_reuse":  test_context_reuse();
+          "tag_wait":       test_tag_wait();
+          "context_wait":   test_context_wait();
+          "context_naming": test_context_naming();
+          default:          fail($sformatf("unknown test %s", names[i]));
+        endcase
+      end
       finish_pass();
     endtask
 
@@ -623,7 +799,6 @@ package flagfish_bench_pkg;
       cfg.dec_auto = 0;
       cfg.exception_permille = 0;
       cfg.illegal_permille = 0;
-      cfg.answer_tags = 0;
       cfg.where = "stop_traffic";
       wait_until_quiet(1000);
       cfg.ret_rate = 100;
@@ -634,6 +809,7 @@ package flagfish_bench_pkg;
           fail("slots stay live with the core resolving everything");
       end
       tick(3);
+      cfg.answer_flags = 0;
       cfg.quiesce = 0;
       cfg.resolve_auto = 0;
       cfg.ctx_auto = 0;
@@ -794,6 +970,8 @@ package flagfish_bench_pkg;
       if (model.errors > 0)
         fail(model.first_error);
       model.report();
+      $display("core: err_tags rose %0d times and err_context %0d times; %0d transaction aborts and %0d runahead exits answered them, and %0d cycles waited for a commit",
+               seen.tags_rises, seen.context_rises, seen.answers[OP_TX_ABORT], seen.answers[OP_RUNAHEAD_EXIT], seen.waits);
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
       $finish;
@@ -978,7 +1156,7 @@ package flagfish_bench_pkg;
       cfg.ctx_min = 30;
       cfg.ctx_max = 220;
       cfg.ctx_abort_pct = 25;
-      cfg.answer_tags = 1;
+      cfg.answer_flags = 1;
       cfg.exception_permille = 2;
       cfg.disp_ready_pct = 90;
       model.abort_accept_limit = 2;
@@ -1194,7 +1372,7 @@ package flagfish_bench_pkg;
       cfg.ctx_min = 5;
       cfg.ctx_max = 60;
       cfg.ctx_abort_pct = 50;
-      cfg.answer_tags = 1;
+      cfg.answer_flags = 1;
       cfg.exception_permille = 8;
       cfg.disp_ready_pct = 75;
       tick(2500);
@@ -1339,7 +1517,7 @@ package flagfish_bench_pkg;
       cfg.ctx_auto = 1;
       cfg.ctx_min = 10;
       cfg.ctx_max = 80;
-      cfg.answer_tags = 1;
+      cfg.answer_flags = 1;
       cfg.illegal_permille = 60;
       cfg.exception_permille = 5;
       cfg.disp_ready_pct = 80;
@@ -1495,7 +1673,7 @@ package flagfish_bench_pkg;
       cfg.ctx_min = 4;
       cfg.ctx_max = 40;
       cfg.ctx_abort_pct = 30;
-      cfg.answer_tags = 1;
+      cfg.answer_flags = 1;
       tick(1500);
       stop_traffic();
       exhaust_and_recover();
@@ -1507,6 +1685,7 @@ package flagfish_bench_pkg;
       int t;
       int n = 0;
       longint first;
+      logic [32:0] answer;
       cfg.where = "tags_deadlock";
       send_wait(group(lane(kind, 0)));
       t = newest_slot(kind);
@@ -1528,7 +1707,10 @@ package flagfish_bench_pkg;
       tick(6);
       if (!vif.err_tags)
         fail("vif.err_tags fell while rename still waits");
-      command(cmd(kind == KIND_RUNAHEAD ? OP_RUNAHEAD_EXIT : OP_TX_ABORT, t));
+      answer = flag_answer();
+      if (!answer[32] || answer[31:28] != (kind == KIND_RUNAHEAD ? OP_RUNAHEAD_EXIT : OP_TX_ABORT) || answer[5:0] != t)
+        fail($sformatf("answer to err_tags with no end renamed is %h, expected an abort of slot %0d", answer, t));
+      command(answer[31:0]);
       wait_commands();
       tick(20);
       first = model.stat_groups;
@@ -1690,7 +1872,7 @@ package flagfish_bench_pkg;
       cfg.ctx_auto = 1;
       cfg.ctx_min = 20;
       cfg.ctx_max = 150;
-      cfg.answer_tags = 1;
+      cfg.answer_flags = 1;
       cfg.disp_ready_pct = 100;
       tick(1500);
       stop_traffic();
@@ -1845,7 +2027,7 @@ package flagfish_bench_pkg;
       cfg.ctx_auto = 1;
       cfg.ctx_min = 10;
       cfg.ctx_max = 100;
-      cfg.answer_tags = 1;
+      cfg.answer_flags = 1;
       cfg.exception_permille = 3;
       cfg.illegal_permille = 5;
       cfg.disp_ready_pct = 80;
@@ -1931,6 +2113,442 @@ package flagfish_bench_pkg;
       exhaust_and_recover();
     endtask
 
+    // checks of the directed context tests
+
+    // err_cmd two cycles after the command gives its verdict
+    task verdict(logic [31:0] data, bit illegal, string what);
+      cfg.where = what;
+      while (cmd_q.size() > 0 || vif.cmd_valid)
+        tick();
+      cmd_q.push_back(data);
+      tick(2);
+      if (vif.err_cmd !== illegal)
+        fail($sformatf("%s: err_cmd %0d, expected %0d", what, vif.err_cmd, illegal));
+      tick(2);
+    endtask
+
+    task expect_slot(int slot, string what);
+      if (seen.last_ckpt_slot != slot)
+        fail($sformatf("%s takes slot %0d, expected %0d", what, seen.last_ckpt_slot, slot));
+    endtask
+
+    task wait_accepted();
+      int n = 0;
+      cfg.where = "wait_accepted";
+      while (dec_q.size() > 0 || dec_hold) begin
+        tick();
+        if (++n > 400)
+          fail("decode did not take the group");
+      end
+    endtask
+
+    task wait_flag(bit on_context, int limit, string what);
+      int n = 0;
+      cfg.where = what;
+      while (!(on_context ? vif.err_context : vif.err_tags)) begin
+        tick();
+        if (++n > limit)
+          fail($sformatf("%s: %s did not rise", what, on_context ? "err_context" : "err_tags"));
+      end
+    endtask
+
+    // with nothing in flight and no context active, the 224 tags outside the map must all come back:
+    // exactly 224 allocations are renamed and one more waits
+    task expect_all_tags(string what);
+      int n = 0;
+      bit saved = cfg.ret_auto;
+      cfg.where = what;
+      cfg.ret_auto = 0;
+      wait_drain();
+      repeat (37)
+        send(six_writes(range(0, 30)));
+      send(group(lane(0, 1), lane(0, 2)));
+      send(group(lane(0, 3)));
+      while (!(model.pending.size() == 1 && !model.head_valid && dec_q.size() == 0)) begin
+        tick();
+        if (++n > 400)
+          fail($sformatf("%s: fewer than 224 tags are free", what));
+      end
+      tick(12);
+      if (model.pending.size() != 1)
+        fail($sformatf("%s: more than 224 tags are free", what));
+      command_wait(cmd(OP_EXCEPTION));
+      wait_until_quiet();
+      cfg.ret_auto = saved;
+    endtask
+
+    // the answer to err_context, enabled once the flag is up, must be op naming slot t
+    task answer_context(int op, int t, string what);
+      int n = 0;
+      int answered = seen.answer_count;
+      cfg.where = what;
+      tick(4);
+      if (!vif.err_context)
+        fail($sformatf("%s: err_context fell with the begin still waiting", what));
+      cfg.answer_flags = 1;
+      while (seen.answer_count == answered) begin
+        tick();
+        if (++n > 20)
+          fail($sformatf("%s: the core did not answer err_context", what));
+      end
+      cfg.answer_flags = 0;
+      if (seen.answer_count != answered + 1 || seen.last_answer[31:28] != op || seen.last_answer[5:0] != t)
+        fail($sformatf("%s: the core answered %h, expected opcode %0d on slot %0d", what, seen.last_answer, op, t));
+      wait_commands();
+      read_all_registers();
+      wait_until_quiet();
+      if (vif.err_context)
+        fail($sformatf("%s: err_context high after the answer", what));
+    endtask
+
+    // reused context: T1 and branch B inside it; T1 commits with branch B2 renamed at the edge where the
+    // commit takes effect, and T2 takes T1's slot and context at the next edge
+
+    task reuse_setup(output int t1, output int t2, output int b, output int b2);
+      int first = 64 - model.tx_slots;
+      cfg.where = "reuse_setup";
+      repeat (5)
+        send(ckpt_group(KIND_BRANCH, range(0, 5), range(0, 2)));
+      send(group(lane(0, 3), lane(KIND_BEGIN, 0), lane(0, 4)));
+      send(six_writes(range(0, 30)));
+      send(group(lane(0, 6), lane(KIND_BRANCH, 0, 6), lane(0, 7)));
+      send(six_writes(range(0, 30)));
+      wait_until_quiet();
+      t1 = newest_slot(KIND_BEGIN);
+      b = newest_slot(KIND_BRANCH);
+      if (t1 != first || b != 5)
+        fail($sformatf("T1 and B take slots %0d and %0d, expected %0d and 5", t1, b, first));
+
+      while (cmd_q.size() > 0 || vif.cmd_valid)
+        tick();
+      send(group(lane(0, 8), lane(KIND_BRANCH, 0), lane(0, 9, 8)));
+      send(group(lane(0, 10), lane(KIND_BEGIN, 0), lane(0, 11)));
+      command(cmd(OP_COMMIT, t1));
+      wait_until_quiet();
+      wait_commands();
+      b2 = newest_slot(KIND_BRANCH);
+      t2 = newest_slot(KIND_BEGIN);
+      expect_slot(t1, "T2");
+      if (b2 != 6)
+        fail($sformatf("B2 takes slot %0d, expected 6", b2));
+      if (model.slots[b2].rho_lo != seen.last_cmd_edge + 1 || model.slots[b2].rho_hi != seen.last_cmd_edge + 1 ||
+          model.slots[t2].rho_lo != seen.last_cmd_edge + 2 || model.slots[t2].rho_hi != seen.last_cmd_edge + 2)
+        fail($sformatf("B2 renamed at %0d..%0d and T2 at %0d..%0d, expected %0d and %0d after the commit at %0d",
+                       model.slots[b2].rho_lo, model.slots[b2].rho_hi, model.slots[t2].rho_lo,
+                       model.slots[t2].rho_hi, seen.last_cmd_edge + 1, seen.last_cmd_edge + 2, seen.last_cmd_edge));
+      send(six_writes(range(0, 30)));
+      send_wait(six_writes(range(0, 30)));
+    endtask
+
+    task test_context_reuse();
+      int t1;
+      int t2;
+      int b;
+      int b2;
+      cfg.where = "test_context_reuse";
+      cfg.max_cycles = 4000;
+      start_dut();
+
+      // T2 aborts: B and B2 are older than T2 and stay live
+      reuse_setup(t1, t2, b, b2);
+      verdict(cmd(OP_TX_ABORT, t2), 0, "abort of T2");
+      read_all_registers();
+      send_wait(group(lane(KIND_BRANCH, 0)));
+      expect_slot(7, "a branch after the abort of T2");
+      verdict(cmd(OP_RELEASE, 7), 0, "release of that branch");
+      verdict(cmd(OP_BRANCH_ABORT, b2), 0, "branch abort of B2 after the abort of T2");
+      read_all_registers();
+      wait_until_quiet();
+      verdict(cmd(OP_BRANCH_ABORT, b), 0, "branch abort of B after the abort of T2");
+      read_all_registers();
+      send_wait(group(lane(KIND_BRANCH, 0)));
+      expect_slot(b, "a branch after the abort of B");
+      clean_slate();
+
+      // B mispredicts: T2 began after B, so it is dropped with its pins and its slot can no longer be named
+      reuse_setup(t1, t2, b, b2);
+      verdict(cmd(OP_BRANCH_ABORT, b), 0, "branch abort of B with T2 active");
+      read_all_registers();
+      wait_until_quiet();
+      verdict(cmd(OP_COMMIT, t2), 1, "commit of T2 after the abort of B");
+      verdict(cmd(OP_TX_ABORT, t2), 1, "abort of T2 after the abort of B");
+      verdict(cmd(OP_RELEASE, b2), 1, "release of B2 after the abort of B");
+      send_wait(group(lane(KIND_BEGIN, 0)));
+      expect_slot(t1, "a begin after the abort of B");
+      verdict(cmd(OP_COMMIT, t1), 0, "commit of that begin");
+      for (int x = 0; x < 5; x++)
+        command(cmd(OP_RELEASE, x));
+      wait_commands();
+      for (int k = 0; k < 6; k++)
+        send(six_writes(6 * k));
+      wait_until_quiet();
+      retire_all();
+      expect_all_tags("tags after the abort of B");
+
+      // B2 recorded T1's context for the cycle after the commit; its abort still drops T2, and B stays
+      reuse_setup(t1, t2, b, b2);
+      verdict(cmd(OP_BRANCH_ABORT, b2), 0, "branch abort of B2 with T2 active");
+      read_all_registers();
+      wait_until_quiet();
+      verdict(cmd(OP_COMMIT, t2), 1, "commit of T2 after the abort of B2");
+      send_wait(group(lane(KIND_BRANCH, 0)));
+      expect_slot(b2, "a branch after the abort of B2");
+      clean_slate();
+      $display("context_reuse: B and B2 outlived the abort of T2 on the reused context, and the aborts of B and B2 each dropped T2");
+    endtask
+
+    // err_tags with the commit on its way: a transaction of about 200 writes uses up the tags
+
+    task test_tag_wait();
+      int t;
+      int aborts;
+      int commits;
+      int rises;
+      int waits;
+      longint first;
+      cfg.where = "test_tag_wait";
+      cfg.max_cycles = 6000;
+      start_dut();
+      cfg.ret_auto = 1;
+      cfg.answer_flags = 1;
+      cfg.commit_delay = 40;
+
+      // the end is renamed before the tags run out, so the core waits for its commit
+      send_wait(group(lane(0, 4), lane(KIND_BEGIN, 0), lane(0, 5)));
+      t = newest_slot(KIND_BEGIN);
+      repeat (33)
+        send(six_writes(range(0, 30)));
+      send(group(lane(0, 6), lane(0, 7)));
+      wait_accepted();
+      resolve.set_end(model, t, model.group_counter - 1);
+      aborts = seen.sent[OP_TX_ABORT];
+      commits = model.stat_cmd_legal[OP_COMMIT];
+      rises = seen.tags_rises;
+      waits = seen.waits;
+      repeat (8)
+        send(six_writes(range(0, 30)));
+      wait_flag(0, 1500, "transaction with its end renamed");
+      first = cycle;
+      wait_until_quiet(1500);
+      if (seen.sent[OP_TX_ABORT] != aborts)
+        fail("the core aborted a transaction whose end was renamed");
+      if (model.stat_cmd_legal[OP_COMMIT] != commits + 1 || model.slots[t].live)
+        fail("the transaction with its end renamed did not commit");
+      if (seen.tags_rises != rises + 1)
+        fail($sformatf("err_tags rose %0d times; once is expected, ended by the commit", seen.tags_rises - rises));
+      if (seen.waits == waits)
+        fail("the core never looked at err_tags");
+      $display("tag_wait: err_tags rose once, the core waited %0d cycles for the commit, rename drained %0d cycles after the rise",
+               seen.waits - waits, cycle - first);
+      retire_all();
+
+      // the end is still in decode behind the waiting group, so the core aborts
+      send_wait(group(lane(0, 4), lane(KIND_BEGIN, 0), lane(0, 5)));
+      t = newest_slot(KIND_BEGIN);
+      repeat (38)
+        send(six_writes(range(0, 30)));
+      send(group(lane(0, 6), lane(0, 7)));
+      wait_accepted();
+      resolve.set_end(model, t, model.group_counter - 1);
+      if (model.pending.size() < 2 || model.pending[0].id >= resolve.end_group[t])
+        fail("the end group is not behind the waiting group");
+      aborts = seen.sent[OP_TX_ABORT];
+      commits = model.stat_cmd_legal[OP_COMMIT];
+      repeat (4)
+        send(six_writes(range(0, 30)));
+      wait_flag(0, 1500, "transaction with its end not renamed");
+      wait_until_quiet(1500);
+      if (seen.sent[OP_TX_ABORT] != aborts + 1 || seen.last_answer[31:28] != OP_TX_ABORT || seen.last_answer[5:0] != t)
+        fail($sformatf("the answer to err_tags with the end in decode is %h, expected an abort of slot %0d",
+                       seen.last_answer, t));
+      if (model.stat_cmd_legal[OP_COMMIT] != commits || model.slots[t].live)
+        fail("the transaction with its end in decode was not aborted");
+      retire_all();
+    endtask
+
+    // err_context: a begin waits for a context or a transaction slot
+
+    task test_context_wait();
+      int p;
+      int t;
+      int commits;
+      int answers;
+      int waits;
+      int rises = seen.context_rises;
+      int answered = seen.answer_count;
+      cfg.where = "test_context_wait";
+      cfg.max_cycles = 6000;
+      start_dut();
+      p = model.pin_contexts;
+
+      // one context enabled: a runahead entry or a nested begin inside the transaction waits, and the
+      // transaction's end is behind it, so the core aborts the transaction
+      command_wait(config_cmd(p, 8'b0000_0001));
+      for (int k = 0; k < 2; k++) begin
+        send_wait(group(lane(0, 3), lane(KIND_BEGIN, 0), lane(0, 4)));
+        t = newest_slot(KIND_BEGIN);
+        send(six_writes(range(0, 30)));
+        send(group(lane(0, 5), lane(k ? KIND_BEGIN : KIND_RUNAHEAD, 0), lane(0, 6)));
+        send(six_writes(range(0, 30)));
+        wait_accepted();
+        resolve.set_end(model, t, model.group_counter - 1);
+        wait_flag(1, 40, "nested begin with one context enabled");
+        answer_context(OP_TX_ABORT, t, "nested begin with one context enabled");
+        send_wait(group(lane(k ? KIND_RUNAHEAD : KIND_BEGIN, 0)));
+        expect_slot(t, "a begin after the abort");
+        verdict(cmd(k ? OP_RUNAHEAD_EXIT : OP_COMMIT, t), 0, "end of that begin");
+      end
+
+      // one context enabled, and the transaction's end is renamed ahead of the next begin: the core
+      // waits for the commit, and the begin then takes the freed context
+      cfg.ret_auto = 1;
+      cfg.commit_delay = 30;
+      send_wait(group(lane(0, 3), lane(KIND_BEGIN, 0), lane(0, 4)));
+      t = newest_slot(KIND_BEGIN);
+      send(six_writes(range(0, 30)));
+      send(six_writes(range(0, 30)));
+      wait_accepted();
+      resolve.set_end(model, t, model.group_counter - 1);
+      commits = model.stat_cmd_legal[OP_COMMIT];
+      answers = seen.answer_count;
+      waits = seen.waits;
+      cfg.answer_flags = 1;
+      send(group(lane(0, 7), lane(KIND_RUNAHEAD, 0), lane(0, 8)));
+      wait_flag(1, 40, "begin behind a renamed end");
+      wait_until_quiet(400);
+      cfg.answer_flags = 0;
+      if (seen.answer_count != answers || model.stat_cmd_legal[OP_COMMIT] != commits + 1 || seen.waits == waits)
+        fail("the core did not wait for the commit of a transaction whose end was renamed");
+      expect_slot(t, "the begin after the commit");
+      if (vif.err_context)
+        fail("err_context high after the waiting begin was renamed");
+      verdict(cmd(OP_RUNAHEAD_EXIT, t), 0, "exit of that runahead entry");
+      retire_all();
+      cfg.ret_auto = 0;
+
+      // every enabled context active, with transaction slots to spare: the next begin waits, and the core
+      // aborts the outermost context, which takes the nested ones with it
+      command_wait(config_cmd(p + 4, 8'hff));
+      for (int k = 0; k < 2; k++) begin
+        int slots[$];
+        int kinds[$];
+        for (int i = 0; i < p; i++) begin
+          kinds.push_back((i + k) % 2 ? KIND_RUNAHEAD : KIND_BEGIN);
+          send_wait(group(lane(0, 3 + i), lane(kinds[i], 0), lane(0, 9)));
+          slots.push_back(seen.last_ckpt_slot);
+        end
+        send(group(lane(KIND_BEGIN, 0), lane(0, 12)));
+        send(six_writes(range(0, 30)));
+        wait_flag(1, 40, "begin with every context active");
+        answer_context(k ? OP_RUNAHEAD_EXIT : OP_TX_ABORT, slots[0], "begin with every context active");
+        for (int i = 1; i < p; i++)
+          verdict(cmd(kinds[i] == KIND_RUNAHEAD ? OP_RUNAHEAD_EXIT : OP_COMMIT, slots[i]), 1,
+                  "end of a context nested in the aborted one");
+        send_wait(group(lane(KIND_BEGIN, 0)));
+        expect_slot(64 - model.tx_slots, "a begin after the abort");
+        verdict(cmd(OP_COMMIT, 64 - model.tx_slots), 0, "commit of that begin");
+      end
+
+      // two transaction slots, both live: the third begin waits for a slot with contexts to spare
+      command_wait(config_cmd(2, 8'hff));
+      send_wait(group(lane(KIND_BEGIN, 0), lane(0, 3)));
+      expect_slot(62, "the first of two transaction slots");
+      send_wait(group(lane(KIND_RUNAHEAD, 0), lane(0, 4)));
+      expect_slot(63, "the second of two transaction slots");
+      send(group(lane(0, 5), lane(KIND_BEGIN, 0)));
+      send(six_writes(range(0, 30)));
+      wait_flag(1, 40, "begin with every transaction slot live");
+      answer_context(OP_TX_ABORT, 62, "begin with every transaction slot live");
+      verdict(cmd(OP_RUNAHEAD_EXIT, 63), 1, "exit of the runahead entry nested in the aborted transaction");
+      send_wait(group(lane(KIND_BEGIN, 0)));
+      expect_slot(62, "a begin after the abort");
+      verdict(cmd(OP_COMMIT, 62), 0, "commit of that begin");
+      command_wait(config_cmd(p, 8'hff));
+      $display("context_wait: err_context rose %0d times, %0d answered by an abort or exit of the oldest context and one by waiting for a commit",
+               seen.context_rises - rises, seen.answer_count - answered);
+    endtask
+
+    // commands name a context by the slot of its begin, whatever context number the begin took
+
+    task naming_round(int tx, int enables);
+      int first = 64 - tx;
+      int contexts = $countones(enables & ((1 << model.pin_contexts) - 1));
+      int used;
+      cfg.where = "naming_round";
+      command_wait(config_cmd(tx, enables));
+
+      send_wait(group(lane(0, 3), lane(KIND_BEGIN, 0)));
+      expect_slot(first, "A");
+      send(six_writes(0));
+      send_wait(group(lane(KIND_BEGIN, 0), lane(0, 4)));
+      expect_slot(first + 1, "B");
+      send_wait(six_writes(6));
+
+      // A commits, and C is renamed at the edge where the commit takes effect, so it takes a new slot
+      while (cmd_q.size() > 0 || vif.cmd_valid)
+        tick();
+      send(group(lane(0, 5), lane(KIND_BEGIN, 0)));
+      command(cmd(OP_COMMIT, first));
+      wait_until_quiet();
+      wait_commands();
+      expect_slot(first + 2, "C, renamed at the edge of the commit of A");
+      verdict(cmd(OP_COMMIT, first), 1, "commit naming the slot of the committed A");
+      verdict(cmd(OP_TX_ABORT, first), 1, "abort naming the slot of the committed A");
+      verdict(cmd(OP_RUNAHEAD_EXIT, first), 1, "exit naming the slot of the committed A");
+      verdict(cmd(OP_RUNAHEAD_EXIT, first + 2), 1, "exit naming C, a transaction");
+      send_wait(six_writes(12));
+
+      // D takes A's slot and context again; the remaining contexts fill up and F waits
+      send_wait(group(lane(KIND_BEGIN, 0), lane(0, 6)));
+      expect_slot(first, "D");
+      for (used = 3; used < contexts; used++) begin
+        send_wait(group(lane(KIND_BEGIN, 0), lane(0, 7 + used)));
+        expect_slot(first + used, "a begin inside D");
+      end
+      send(group(lane(0, 7), lane(KIND_BEGIN, 0)));
+      wait_flag(1, 40, "F with every enabled context active");
+
+      // C commits and F takes its slot and context
+      verdict(cmd(OP_COMMIT, first + 2), 0, "commit naming C");
+      wait_until_quiet();
+      expect_slot(first + 2, "F after the commit of C");
+      if (vif.err_context)
+        fail("err_context high after F was renamed");
+
+      // D aborts: the contexts begun inside it go with it, and B stays
+      verdict(cmd(OP_TX_ABORT, first), 0, "abort naming D");
+      read_all_registers();
+      wait_until_quiet();
+      for (int x = first + 2; x < first + used; x++)
+        verdict(cmd(OP_COMMIT, x), 1, "commit naming a context begun inside D");
+
+      // G, a runahead entry, takes A's slot once more
+      send_wait(group(lane(KIND_RUNAHEAD, 0), lane(0, 8)));
+      expect_slot(first, "G");
+      verdict(cmd(OP_COMMIT, first), 1, "commit naming the runahead entry G");
+      verdict(cmd(OP_TX_ABORT, first), 1, "abort naming the runahead entry G");
+      verdict(cmd(OP_RUNAHEAD_EXIT, first), 0, "exit naming G");
+      read_all_registers();
+      wait_until_quiet();
+      verdict(cmd(OP_RUNAHEAD_EXIT, first), 1, "second exit naming G");
+      verdict(cmd(OP_RUNAHEAD_EXIT, first + 1), 1, "exit naming B, a transaction");
+      verdict(cmd(OP_COMMIT, first + 1), 0, "commit naming B");
+      if (model.live_slot_count() != 0)
+        fail("slots live after the naming round");
+    endtask
+
+    task test_context_naming();
+      cfg.where = "test_context_naming";
+      cfg.max_cycles = 4000;
+      start_dut();
+      naming_round(model.pin_contexts, 8'hff);
+      naming_round(model.pin_contexts + 2, 8'b1111_1110);
+      command_wait(config_cmd(model.pin_contexts, 8'hff));
+      retire_all();
+      expect_all_tags("tags after the naming rounds");
+      $display("context_naming: commits, aborts and exits found their contexts by slot under two splits and enable sets");
+    endtask
+
   endclass
 
 endpackage
@@ -1964,6 +2582,7 @@ module flagfish_ckpt_tb;
     .err_parity      (bus.err_parity),
     .err_cmd         (bus.err_cmd),
     .err_tags        (bus.err_tags),
+    .err_context     (bus.err_context),
     .scan_en         (bus.scan_en),
     .scan_in         (bus.scan_in),
     .scan_out        (bus.scan_out)
