@@ -15,8 +15,8 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/common.tcl
 
-.PHONY: all platform synth floorplan pdn place check-exclusion test-exclusion check-floorplan test-floorplan \
-	check-slvt test-slvt test-sdc bench function early ci clean FORCE
+.PHONY: all platform synth floorplan pdn place cts grt route final check-exclusion test-exclusion check-floorplan test-floorplan \
+	check-slvt test-slvt check-clocked test-clocked scan-sim test-scan-sim xprop xprop-final test-xprop test-sdc bench function early ci clean FORCE
 
 all: place
 
@@ -35,7 +35,7 @@ platform: $(PLATFORM_DIR)/.done
 
 # synthesis
 $(BUILD_DIR)/synth.inputs: FORCE
-	$(call STAMP,$(RTL) flow/synth.tcl design.json)
+	$(call STAMP,$(RTL) flow/synth.tcl)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.inputs $(PLATFORM_DIR)/.done
 	yosys -c flow/synth.tcl > $(BUILD_DIR)/1_synth.log 2>&1 || (tail -30 $(BUILD_DIR)/1_synth.log; exit 1)
@@ -65,6 +65,53 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 
+# clock tree, routing, final database
+$(BUILD_DIR)/cts.inputs: FORCE
+	$(call STAMP,flow/cts.tcl $(COMMON) $(SDC))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.inputs $(BUILD_DIR)/4_place.odb
+	$(OPENROAD) flow/cts.tcl > $(BUILD_DIR)/5_cts.log 2>&1 || (tail -30 $(BUILD_DIR)/5_cts.log; exit 1)
+
+$(BUILD_DIR)/grt.inputs: FORCE
+	$(call STAMP,flow/global_route.tcl $(COMMON) $(SDC))
+
+$(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/grt.inputs $(BUILD_DIR)/5_cts.odb
+	$(OPENROAD) flow/global_route.tcl > $(BUILD_DIR)/6_grt.log 2>&1 || (tail -30 $(BUILD_DIR)/6_grt.log; exit 1)
+
+$(BUILD_DIR)/route.inputs: FORCE
+	$(call STAMP,flow/route.tcl $(COMMON))
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.inputs $(BUILD_DIR)/6_grt.odb
+	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/6_route.log 2>&1 || (tail -30 $(BUILD_DIR)/6_route.log; exit 1)
+
+$(BUILD_DIR)/final.inputs: FORCE
+	$(call STAMP,flow/final.tcl $(COMMON))
+
+$(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/6_route.odb
+	$(OPENROAD) flow/final.tcl > $(BUILD_DIR)/7_final.log 2>&1 || (tail -30 $(BUILD_DIR)/7_final.log; exit 1)
+
+# The technology file finds its LEFs from the DEF's folder, and a GDS streamed
+# without them loses its vias with only a warning, so a run-time copy names
+# every LEF by its full path. The macro has no layout and stays an empty cell.
+GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x28.lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+	asap7sc7p5t_28_SL_220121a.gds)
+
+$(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.odb
+	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)#' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD_DIR)/asap7.lyt
+	GDS_ALLOW_EMPTY=fakeram7_64x28 klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/7_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd tech_file=$(BUILD_DIR)/asap7.lyt -rd layer_map= -rd seal_file= \
+	  -rd out_file=$(BUILD_DIR)/7_final.new.gds -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/7_final_gds.log 2>&1 || \
+	  (tail -30 $(BUILD_DIR)/7_final_gds.log; exit 1)
+	mv $(BUILD_DIR)/7_final.new.gds $@
+
+cts: $(BUILD_DIR)/5_cts.odb
+grt: $(BUILD_DIR)/6_grt.odb
+route: $(BUILD_DIR)/6_route.odb
+final: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
+
 # own checks, each also seen to fail on a planted bad input
 check-exclusion: $(BUILD_DIR)/4_place.odb
 	tclsh scripts/check_exclusion.tcl build
@@ -87,11 +134,52 @@ test-sdc: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) tests/cases/sdc/read_unmatched.tcl > $(BUILD_DIR)/sdc_bad.log 2>&1; test $$? -ne 0
 	grep -F "match nothing" $(BUILD_DIR)/sdc_bad.log
 
+# every register clocked in both modes; CHECK_ODB names the database
+CHECK_ODB ?= $(BUILD_DIR)/4_place.odb
+
+check-clocked: $(CHECK_ODB)
+	for mode in func shift; do \
+	  CLOCKED_ODB=$(CHECK_ODB) CLOCKED_SDC=constraints/$(TOP)_$$mode.sdc $(OPENROAD) scripts/check_clocked.tcl \
+	    > $(BUILD_DIR)/check_clocked_$$mode.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|clocked)" $(BUILD_DIR)/check_clocked_$$mode.log; test $$status -eq 0 || exit 1; \
+	done
+
+test-clocked: $(CHECK_ODB)
+	CLOCKED_ODB=$(CHECK_ODB) CLOCKED_SDC=tests/cases/clocked/shift_port_case.sdc $(OPENROAD) scripts/check_clocked.tcl \
+	  > $(BUILD_DIR)/check_clocked_bad.log 2>&1; test $$? -ne 0
+	grep -F "without a clock" $(BUILD_DIR)/check_clocked_bad.log
+
 check-slvt: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) -db $(BUILD_DIR)/4_place.odb scripts/slvt_share.tcl
 
 test-slvt:
 	tclsh scripts/slvt_share.tcl tests/cases/slvt_share/mostly_slvt.v; test $$? -eq 1
+
+# scan shift through every chain, and no unknown control output after reset
+SCAN_NETLIST ?= $(BUILD_DIR)/7_final.v
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+
+scan-sim: $(BUILD_DIR)/7_final.odb
+	tclsh scripts/scan_shift_sim.tcl -work $(BUILD_DIR)/scan_sim $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+test-scan-sim: $(BUILD_DIR)/7_final.odb
+	tclsh tests/cases/scan_shift/break_chain.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD_DIR)/scan_bad/broken.v
+	tclsh scripts/scan_shift_sim.tcl -work $(BUILD_DIR)/scan_bad $(BUILD_DIR)/scan_bad/broken.v $(SCAN_CHAINS) \
+	  > $(BUILD_DIR)/scan_bad.log; status=$$?; cat $(BUILD_DIR)/scan_bad.log; test $$status -eq 1
+	grep -E "^chain 3 .* FAIL$$" $(BUILD_DIR)/scan_bad.log
+
+xprop:
+	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_rtl $(RTL)
+
+xprop-final: $(BUILD_DIR)/7_final.odb
+	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_final $(SCAN_NETLIST)
+
+test-xprop:
+	tclsh tests/cases/xprop/drop_reset.tcl $(BUILD_DIR)/xprop_bad
+	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_bad \
+	  $(patsubst rtl/free_list.sv,$(BUILD_DIR)/xprop_bad/free_list.sv,$(RTL)) > $(BUILD_DIR)/xprop_bad.log; \
+	  status=$$?; cat $(BUILD_DIR)/xprop_bad.log; test $$status -eq 1
+	grep -E "^FAIL xprop: [a-z_]+ is x in cycle" $(BUILD_DIR)/xprop_bad.log
 
 # sign-off command
 bench:
@@ -104,7 +192,8 @@ early: $(BUILD_DIR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/4_place.odb
 
 # the landing test: the function checks, the flow through placement and the own checks
-CI_STEPS := function test-exclusion test-slvt place check-exclusion test-sdc early check-floorplan test-floorplan check-slvt
+CI_STEPS := platform function xprop test-xprop test-exclusion test-slvt place check-exclusion test-sdc early check-floorplan test-floorplan check-slvt \
+	check-clocked test-clocked
 
 ci:
 	@pass=0; fail=0; for step in $(CI_STEPS); do \

@@ -4,8 +4,11 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift mode holds scan_en high: scan flops take scan_in and every clock gate passes the clock
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds the scan enable of every scan flop at 1, so that each takes its
+# scan input. The clock gates' test enables stay free: OpenSTA passes no clock
+# edge through a gate whose test enable is held at 1, which would leave every
+# register behind a gate without a clock and its shift path untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

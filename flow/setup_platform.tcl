@@ -63,6 +63,25 @@ proc build {from to name} {
 file delete -force $staging
 build $kit $staging $withdrawn
 
+# The specification counts 0.5 mW per snapshot macro as its whole power. The
+# view's own placeholder energy and leakage would come on top, so power and IR
+# read a copy with both set to zero. Timing arcs are left as they are.
+set macro_lib [file join $staging lib NLDM fakeram7_64x28.lib]
+set channel [open [file join $kit lib NLDM fakeram7_64x28.lib] r]
+set text [read $channel]
+close $channel
+set energies [regsub -all {((?:rise|fall)_power\([^)]*\)\s*\{\s*index_1\s*\([^)]*\);\s*values\s*\()"[^"]*"} $text {\1"0, 0"} text]
+set leakages [regsub -all {\mcell_leakage_power\s*:\s*[0-9.]+} $text {cell_leakage_power : 0} text]
+if {$energies == 0 || $leakages != 1 || [regexp {(?:rise|fall)_power\([^)]*\)\s*\{\s*index_1\s*\([^)]*\);\s*values\s*\("[^"]*[1-9]} $text]} {
+  puts stderr "setup_platform: the power tables of fakeram7_64x28.lib did not parse ($energies tables, $leakages leakage lines)"
+  exit 1
+}
+file delete $macro_lib
+set channel [open $macro_lib w]
+puts -nonewline $channel $text
+close $channel
+puts "fakeram7_64x28.lib: $energies energy tables and the leakage set to zero"
+
 # the copy must not name the macro anywhere
 set left {}
 foreach path [exec find $staging -type f -o -type l] {

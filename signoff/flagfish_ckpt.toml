@@ -7,10 +7,13 @@ synth = "build/flagfish_ckpt/1_synth.v"
 odb = "build/flagfish_ckpt/7_final.odb"
 gds = "build/flagfish_ckpt/7_final.gds"
 
-# the kit ships an empty stub for this macro
+# The kit ships an empty stub for this macro. Its Liberty is the run-time copy
+# whose placeholder energy and leakage are zero, because the specification's
+# 0.5 mW per macro is its whole power.
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
+lib = "build/platform/asap7/lib/NLDM/fakeram7_64x28.lib"
 
 [[mode]]
 name = "func"

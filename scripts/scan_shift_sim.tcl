@@ -1,0 +1,143 @@
+#!/usr/bin/env tclsh
+
+set repo [file dirname [file dirname [file normalize [info script]]]]
+source [file join $repo scripts scan_cell_models.tcl]
+
+set work build/scan_shift_sim
+set limit 3600
+set paths {}
+while {[llength $argv]} {
+  set argv [lassign $argv option]
+  switch -- $option {
+    -work { set argv [lassign $argv work] }
+    -timeout { set argv [lassign $argv limit] }
+    default { lappend paths $option }
+  }
+}
+lassign $paths netlist chains
+if {$netlist eq ""} { set netlist build/flagfish_ckpt/7_final.v }
+if {$chains eq ""} { set chains build/flagfish_ckpt/scan_chains.txt }
+
+foreach path [list $netlist $chains] {
+  if {![file readable $path]} {
+    puts stderr "scan_shift_sim: cannot read $path"
+    exit 2
+  }
+}
+foreach tool {iverilog vvp timeout} {
+  if {[auto_execok $tool] eq ""} {
+    puts stderr "scan_shift_sim: $tool not found"
+    exit 2
+  }
+}
+
+# chain list: a header per chain, then its registers from scan_in on
+set channel [open $chains r]
+set chain -1
+set number 0
+set errors {}
+while {[gets $channel line] >= 0} {
+  incr number
+  if {[regexp {^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$} $line -> chain in out count]} {
+    if {$in != $chain || $out != $chain || [info exists length($chain)]} {
+      lappend errors "line $number: unexpected header \"$line\""
+    }
+    set length($chain) $count
+    set members($chain) {}
+  } elseif {$chain >= 0 && [regexp {^\S+$} $line]} {
+    lappend members($chain) $line
+  } else {
+    lappend errors "line $number: cannot parse \"$line\""
+  }
+}
+close $channel
+
+for {set chain 0} {$chain < 8} {incr chain} {
+  if {![info exists length($chain)]} {
+    lappend errors "chain $chain is missing"
+  } elseif {[llength $members($chain)] != $length($chain)} {
+    lappend errors "chain $chain lists [llength $members($chain)] registers under a header of $length($chain)"
+  }
+}
+if {[llength [array names length]] != 8} {
+  lappend errors "[llength [array names length]] chains listed, 8 expected"
+}
+
+# every scan register of the netlist on exactly one chain
+set channel [open $netlist r]
+set text [read $channel]
+close $channel
+set registers {}
+foreach {match name} [regexp -all -inline {\n\s*SDFHx\d_ASAP7_75t_S?[RL]\s+\\?(\S+)\s*\(} $text] {
+  dict set registers $name 0
+}
+unset text
+foreach chain [lsort -integer [array names members]] {
+  foreach name $members($chain) {
+    if {![dict exists $registers $name]} {
+      lappend errors "chain $chain lists $name, which is no scan register of the netlist"
+    } elseif {[dict get $registers $name]} {
+      lappend errors "$name is listed twice"
+    } else {
+      dict set registers $name 1
+    }
+  }
+}
+set unlisted [dict keys [dict filter $registers value 0]]
+if {$unlisted ne {}} {
+  lappend errors "[llength $unlisted] scan registers on no chain, first [lindex $unlisted 0]"
+}
+puts "scan_shift_sim: [dict size $registers] scan registers in $netlist"
+
+if {$errors ne {}} {
+  foreach error [lrange $errors 0 9] {
+    puts "FAIL scan: $error"
+  }
+  exit 1
+}
+
+if {[catch {cell_models $work} library]} {
+  puts stderr "scan_shift_sim: $library"
+  exit 2
+}
+
+# compile
+set sources [list \
+  [file join $repo tb fakeram_fault_pkg.sv] \
+  [file join $repo sim fakeram7_64x28.sv] \
+  $library $netlist \
+  [file join $repo scripts scan_shift_sim.sv]]
+set image [file join $work scan_shift_sim.vvp]
+set start [clock seconds]
+if {[catch {exec timeout $limit iverilog -g2012 -s scan_shift_sim -o $image {*}$sources 2>@1} message]} {
+  set lines [lsearch -all -inline -regexp [split $message \n] {error|Error|syntax}]
+  puts stderr "scan_shift_sim: iverilog failed: [join [lrange $lines 0 9] \n]"
+  exit 2
+}
+puts "scan_shift_sim: compiled in [expr {[clock seconds] - $start}] s"
+
+# shift
+set plusargs {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend plusargs +length$chain=$length($chain)
+}
+set start [clock seconds]
+set log [file join $work scan_shift_sim.log]
+set status [catch {exec timeout $limit vvp -n $image {*}$plusargs > $log 2>@1}]
+set channel [open $log r]
+set lines [split [read $channel] \n]
+close $channel
+
+set results [lsearch -all -inline -regexp $lines {^(chain \d|PASS scan|FAIL scan)}]
+foreach line $results {
+  puts $line
+}
+set passed [expr {!$status
+                  && [llength [lsearch -all -regexp $results {^chain \d.* PASS$}]] == 8
+                  && [llength [lsearch -all -regexp $results {FAIL}]] == 0
+                  && [llength [lsearch -all -regexp $results {^PASS scan}]] == 1}]
+if {!$passed && [lsearch -regexp $results {^FAIL scan}] < 0} {
+  puts "FAIL scan: the shift run gave no verdict (exit status $status), see $log"
+}
+puts "scan_shift_sim: shift [expr {$passed ? "passed" : "FAILED"}] in [expr {[clock seconds] - $start}] s"
+exit [expr {!$passed}]
