@@ -16,7 +16,7 @@ SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/common.tcl
 
 .PHONY: all platform synth floorplan pdn place cts grt route final check-exclusion test-exclusion check-floorplan test-floorplan \
-	check-slvt test-slvt check-clocked test-clocked scan-sim test-scan-sim xprop xprop-final test-xprop test-sdc bench function early ci clean FORCE
+	check-slvt test-slvt check-clocked test-clocked scan-sim test-scan-sim xprop xprop-final test-xprop test-sdc bench signoff signoff-run signoff-steps function early ci clean FORCE
 
 all: place
 
@@ -112,15 +112,17 @@ grt: $(BUILD_DIR)/6_grt.odb
 route: $(BUILD_DIR)/6_route.odb
 final: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 
-# own checks, each also seen to fail on a planted bad input
+# own checks, each also seen to fail on a planted bad input; CHECK_ODB names the database
+CHECK_ODB ?= $(BUILD_DIR)/4_place.odb
+
 check-exclusion: $(BUILD_DIR)/4_place.odb
 	tclsh scripts/check_exclusion.tcl build
 
 test-exclusion:
 	tclsh scripts/check_exclusion.tcl tests/cases/exclusion; test $$? -eq 1
 
-check-floorplan: $(BUILD_DIR)/4_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; status=$$?; \
+check-floorplan: $(CHECK_ODB)
+	FLOORPLAN_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E "^(FAIL|floorplan)" $(BUILD_DIR)/check_floorplan.log; exit $$status
 
 test-floorplan: $(BUILD_DIR)/4_place.odb
@@ -134,9 +136,7 @@ test-sdc: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) tests/cases/sdc/read_unmatched.tcl > $(BUILD_DIR)/sdc_bad.log 2>&1; test $$? -ne 0
 	grep -F "match nothing" $(BUILD_DIR)/sdc_bad.log
 
-# every register clocked in both modes; CHECK_ODB names the database
-CHECK_ODB ?= $(BUILD_DIR)/4_place.odb
-
+# every register clocked in both modes
 check-clocked: $(CHECK_ODB)
 	for mode in func shift; do \
 	  CLOCKED_ODB=$(CHECK_ODB) CLOCKED_SDC=constraints/$(TOP)_$$mode.sdc $(OPENROAD) scripts/check_clocked.tcl \
@@ -149,8 +149,8 @@ test-clocked: $(CHECK_ODB)
 	  > $(BUILD_DIR)/check_clocked_bad.log 2>&1; test $$? -ne 0
 	grep -F "without a clock" $(BUILD_DIR)/check_clocked_bad.log
 
-check-slvt: $(BUILD_DIR)/4_place.odb
-	$(OPENROAD) -db $(BUILD_DIR)/4_place.odb scripts/slvt_share.tcl
+check-slvt: $(CHECK_ODB)
+	$(OPENROAD) -db $(CHECK_ODB) scripts/slvt_share.tcl
 
 test-slvt:
 	tclsh scripts/slvt_share.tcl tests/cases/slvt_share/mostly_slvt.v; test $$? -eq 1
@@ -203,6 +203,27 @@ ci:
 	  echo "ci step $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# The sign-off run: the flow to GDS, the command with its record, and the own
+# checks on the final database. Every step runs, and the run fails if any did.
+SIGNOFF_STEPS := final signoff-run check-exclusion check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
+	xprop xprop-final test-xprop
+
+signoff-run: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
+	signoff run signoff/$(TOP).toml --record -j $(THREADS)
+
+signoff:
+	@/usr/bin/time -v -o $(REPO)/build/signoff_time.txt $(MAKE) --no-print-directory signoff-steps; status=$$?; \
+	  grep -E "Elapsed|Maximum resident" $(REPO)/build/signoff_time.txt; exit $$status
+
+signoff-steps:
+	@pass=0; fail=0; for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory CHECK_ODB=$(BUILD_DIR)/7_final.odb $$step; then pass=$$((pass + 1)); result=passed; \
+	  else fail=$$((fail + 1)); result=FAILED; fi; \
+	  echo "signoff step $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "signoff: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR) $(PLATFORM_DIR) $(REPO)/build/platform.inputs

@@ -122,7 +122,7 @@ Ports
    * - ``scan_out``
      - out
      - 8
-     - Scan chain outputs. Driven 0 in the RTL.
+     - Scan chain outputs. Driven 0 in the RTL, chain ends in the netlist.
 
 Every input except ``clk``, ``rst_n`` and ``scan_en`` is captured in a flop at
 its port, and every output is driven from a flop (``scan_out`` is tied to 0 in
@@ -665,5 +665,7 @@ Every clock gate takes ``scan_en`` on its test enable. In functional mode
 ``scan_en`` is held at 0. Scan flops and the eight chains are inserted and
 stitched in layout, so ``scan_in`` is unread and ``scan_out`` is 0 in the RTL.
 In the netlist each chain starts behind a ``BUFx2_ASAP7_75t_R`` on its
-``scan_in`` bit and ends behind another on its ``scan_out`` bit. The chains
+``scan_in`` bit and ends behind another on its ``scan_out`` bit, so with
+``scan_en`` at 0 ``scan_out`` follows the last register of each chain and
+carries no meaning. The chains
 invert at every flop, because the kit's scan flop has only an inverted output.

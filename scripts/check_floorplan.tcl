@@ -125,9 +125,12 @@ if {$property eq "NULL"} {
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-note [format "utilization as placed %.2f%% (cells, taps and macros)" [expr {100 * $placed_area / $core_area}]]
+note [format "utilization as placed %.2f%% (cells, taps and macros, no fill)" [expr {100 * $placed_area / $core_area}]]
 
 # notch keep-out
 set intruders {}

@@ -619,8 +619,6 @@ package flagfish_bench_pkg;
       port_sample_t s = sample_ports();
       if (cycle > 3 && outputs_moved(s, observed))
         fail("an output changed inside a cycle");
-      if (vif.scan_out !== 8'd0)
-        fail("vif.scan_out is not 0");
       model.step(s);
       if (model.errors > 0)
         fail(model.first_error);
