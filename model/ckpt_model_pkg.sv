@@ -148,6 +148,9 @@ package ckpt_model_pkg;
       live = 0;
       freed_edge = NEVER;
       ctx_index = -1;
+      image = '0;
+      group_id = 0;
+      delivered = 0;
     endfunction
   endclass
 
@@ -282,7 +285,12 @@ package ckpt_model_pkg;
       in_reset = 1;
       reset_low_edge = 1;
       reset_high_edge = NEVER;
+      prev = '0;
       prev_valid = 0;
+      head_sample = '0;
+      cmd_pending_data = '0;
+      cmd_pending_edge = NEVER;
+      abort_accept_limit = 0;
       max_abort_latency = 0;
       abort_latency_samples = 0;
       reset_state();

@@ -38,8 +38,11 @@ package flagfish_bench_pkg;
 
     function new();
       foreach (group_seen[i]) begin
+        due[i] = 0;
         group_seen[i] = -1;
+        end_group[i] = 0;
         end_owner[i] = -1;
+        end_retired[i] = -1;
       end
     endfunction
 
@@ -649,6 +652,7 @@ package flagfish_bench_pkg;
 
     function new(virtual flagfish_ckpt_if bus);
       vif = bus;
+      observed = '0;
       cfg = new();
       seen = new();
       void'($value$plusargs("period_ns=%f", period_ns));
@@ -2560,29 +2564,41 @@ module flagfish_ckpt_tb;
 
   flagfish_ckpt_if bus (.clk(clk));
 
+  // block inputs, copied from the interface by this module's own process
+  logic         rst_n = 0;
+  logic         dec_valid = 0;
+  logic [107:0] dec_uop = '0;
+  logic         disp_ready = 0;
+  logic         ret_valid = 0;
+  logic [125:0] ret_uop = '0;
+  logic         cmd_valid = 0;
+  logic [31:0]  cmd_data = '0;
+  logic         scan_en = 0;
+  logic [7:0]   scan_in = '0;
+
   flagfish_ckpt dut (
     .clk             (clk),
-    .rst_n           (bus.rst_n),
-    .dec_valid       (bus.dec_valid),
+    .rst_n           (rst_n),
+    .dec_valid       (dec_valid),
     .dec_ready       (bus.dec_ready),
-    .dec_uop         (bus.dec_uop),
+    .dec_uop         (dec_uop),
     .disp_valid      (bus.disp_valid),
-    .disp_ready      (bus.disp_ready),
+    .disp_ready      (disp_ready),
     .disp_uop        (bus.disp_uop),
     .disp_lane_valid (bus.disp_lane_valid),
     .disp_ckpt_valid (bus.disp_ckpt_valid),
     .disp_ckpt_slot  (bus.disp_ckpt_slot),
-    .ret_valid       (bus.ret_valid),
+    .ret_valid       (ret_valid),
     .ret_ready       (bus.ret_ready),
-    .ret_uop         (bus.ret_uop),
-    .cmd_valid       (bus.cmd_valid),
-    .cmd_data        (bus.cmd_data),
+    .ret_uop         (ret_uop),
+    .cmd_valid       (cmd_valid),
+    .cmd_data        (cmd_data),
     .err_parity      (bus.err_parity),
     .err_cmd         (bus.err_cmd),
     .err_tags        (bus.err_tags),
     .err_context     (bus.err_context),
-    .scan_en         (bus.scan_en),
-    .scan_in         (bus.scan_in),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
     .scan_out        (bus.scan_out)
   );
 
@@ -2594,9 +2610,34 @@ module flagfish_ckpt_tb;
     fork
       forever
         #(half_period_ns) clk = ~clk;
+
+      // The bench drives the interface up to 0.25 of the cycle and the model samples it at 0.5, so the
+      // copy at 0.4 reaches the block before the next edge. Logic fed straight from interface members
+      // written through the virtual interface was left stale by Verilator in the gate-level build.
+      forever begin
+        @(posedge clk);
+        #(half_period_ns * 0.8);
+        rst_n = bus.rst_n;
+        dec_valid = bus.dec_valid;
+        dec_uop = bus.dec_uop;
+        disp_ready = bus.disp_ready;
+        ret_valid = bus.ret_valid;
+        ret_uop = bus.ret_uop;
+        cmd_valid = bus.cmd_valid;
+        cmd_data = bus.cmd_data;
+        scan_en = bus.scan_en;
+        scan_in = bus.scan_in;
+      end
       bench.cycle_loop();
       bench.run_test();
     join_none
   end
+
+  // the model samples the interface, so the block must see the same values
+  always @(negedge clk)
+    if ({rst_n, dec_valid, dec_uop, disp_ready, ret_valid, ret_uop, cmd_valid, cmd_data, scan_en, scan_in} !==
+        {bus.rst_n, bus.dec_valid, bus.dec_uop, bus.disp_ready, bus.ret_valid, bus.ret_uop, bus.cmd_valid,
+         bus.cmd_data, bus.scan_en, bus.scan_in})
+      bench.fail("block inputs differ from the interface at the model's sample");
 
 endmodule
