@@ -15,12 +15,10 @@ Outline and pins
 The die is a true six-vertex polygon, a rectangle of about 2:1 less its
 north-east quarter, written by ``flow/floorplan.tcl``. Its size follows from
 the synthesized area, cells and macros, at 46% utilization of the free area
-(the core area of the L). At commit 6c301d6
-(``PIN_CONTEXTS`` 6) it was 238.68 x 120.42 um with a 118.26 x 59.13 um notch
-and 20,978 um2 of free area. The planned 210 x 105 um outline was too small
-for the synthesized area. The outline is derived again from the synthesized
-area of the final RTL and fixed at RTL freeze, and the LEF view is the
-reference for the final outline and for every pin's layer and position.
+(the core area of the L). The outline was fixed at RTL freeze (commit
+a21052c, ``PIN_CONTEXTS`` 4): 232.20 x 117.18 um less a 115.02 x 57.51 um
+notch, 20,594.4 um2 of die and 19,844.4 um2 of free area. The planned
+210 x 105 um outline was too small for the synthesized area.
 
 Pins are placed one at a time on track-snapped positions along their edges,
 in index order.
@@ -173,9 +171,9 @@ Hand-off views
    * - SDC
      - The ``func`` and ``shift`` constraints above.
 
-The Makefile builds these views from the final database. Cell count, area and
-slack come from the first synthesis and placement and are recorded with the
-runs, not here.
+``make final`` writes the GDS, the DEF and the netlist from the final
+database. The LEF, Liberty and SPEF views have no make target yet. Cell count,
+area and slack are recorded with the runs, not here.
 
 Library set-up and the withdrawn macro
 --------------------------------------

@@ -334,9 +334,9 @@ mode's constraints on the placed and on the final database and fails on any
 register clock pin that no clock reaches.
 
 After synthesis every ``DFFHQNx*`` becomes the ``SDFHx*`` of the same size and
-threshold voltage. Scan uses eight chains of equal length, 816 or 817
-registers in the placement of commit 6c301d6, stitched by location after
-global placement. The registers are split into eight strips of equal count
+threshold voltage. Scan uses eight chains of equal length, 738 or 739
+registers (5,908 in all) in the placement of commit a21052c, stitched by
+location after global placement. The registers are split into eight strips of equal count
 from west to east, and each strip is walked in bands of four rows, alternately
 east and west. Every ``scan_in`` and ``scan_out`` bit passes through a
 ``BUFx2_ASAP7_75t_R`` placed next to its end of the chain, so that the wire to
@@ -576,13 +576,22 @@ supply straps.
 Clocking
 --------
 
-The clock enters at the middle of the south edge. One register tree serves
-every flop, the clock gates and the ten macros. The macros' clock pins are
-taken off the tree builder's macro tree and hung on the register tree, so that
-a macro and the map flops that capture its data see nearly the same insertion.
-The tree is estimated on M5 and routes on M4 to M7. Common path pessimism
-removal leaves only the unshared branches under OCV, which is the 10 ps in the
-budget.
+The clock enters at the middle of the south edge. One tree serves every flop,
+the clock gates and the ten macros, with a ``BUFx12`` root and LVT ``BUFx4``,
+``BUFx8`` and ``BUFx12`` buffers, and the branches behind clock gates balanced
+in levels with the free ones. The macros' clock pins are taken off the clock
+net before the tree is built, so that the tree builder does not give them a
+tree of their own, and each is then joined to the leaf net of the free tree
+whose buffer is nearest. The tree is estimated on M5 and routes on M4 to M7.
+Common path pessimism removal leaves only the unshared branches under OCV,
+which is the 10 ps in the budget.
+
+The constraints are read again once the tree is built, so that the port
+budgets count from the propagated mean arrival, and setup and hold are then
+repaired at the slow and fast corners together. The macros' inputs need about
+50 ps of hold at every corner, and the scan paths between neighbouring flops
+need hold buffers as well, because the flow times them at the functional
+clock with ``scan_en`` free.
 
 Power grid and IR drop
 ----------------------
