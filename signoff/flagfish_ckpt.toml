@@ -28,3 +28,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after synthesis; in the RTL scan_en drives only the clock gates' test enables"
+
+# reserved bits of the command word, which the interface says are ignored:
+# bit 7, the context enables above the four built contexts, and bits 16 to 27
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[7]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
+reason = "reserved fields of the command word, ignored by the interface's command table"
