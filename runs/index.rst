@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run below rebuilds from the commit named, with ``make`` at 8 threads. Slack is at the
-slow corner (SS) with ideal clocks, 5% derates and 33 ps of setup uncertainty; hold,
-overflow and DRC need the clock tree and routing, which no run has reached yet.
+Every run below rebuilds from the commit named, with ``make`` at 8 threads unless its
+record says otherwise. Placement slack is at the slow corner (SS) with ideal clocks, 5%
+derates and 33 ps of setup uncertainty. Later stages give setup at SS and hold at FF with
+propagated clocks, from the flow's estimates or, where named, from ``signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +39,18 @@ overflow and DRC need the clock tree and routing, which no run has reached yet.
      - 73,268
      - 19,844
      - place_689f364.rst
+   * - a21052c
+     - route (three passes)
+     - -62.5 (signoff, func SS)
+     - -2,782
+     - +4.9 ps at FF (signoff)
+     - 0 (global route)
+     - 12,131 router markers
+     - 79,131
+     - 20,594
+     - route_a21052c.rst
 
-The die area is the area of the L (the free area that utilization counts against).
+The die area of the first two rows is the free area of the L that utilization counts
+against; from commit a21052c on it is the area of the L outline (20,594.4 um2, with
+19,844.4 um2 free).
 Synthesis recipes and the pin-context count are recorded in synthesis.rst.

@@ -114,3 +114,48 @@ twice (M1 and M2 follow the rows, as in the kit's own grid) and global routing h
 already filled 56% of it with the platform's 0.25 reduction, so the detailed router has
 too little room there for pin access. The next pass reduces M2 and M3 more for global
 routing, which moves wire up to M4 to M6 (26% to 44% used), before any other change.
+
+Sign-off
+--------
+
+``signoff run --only timing,layout`` on the final database (layout scripts of commit
+7506f72, 12 jobs). Placement, grid, macros, parasitics, corners, power and IR passed;
+antenna is not applicable on ASAP7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - func
+     - -62.5 ps (203 endpoints, TNS -2.782 ns)
+     - +273.9 ps
+     - +22.5 ps
+     - +4.9 ps
+   * - shift
+     - +4,450.6 ps
+     - +4,606.1 ps
+     - +22.5 ps
+     - +4.9 ps
+
+::
+
+    fail setup/func/SS: -0.062461 ns (at least 0), staged_map[64]_reg/QN to u_pin_tracker.g_context[2].bitmap[167]_reg/D; 203 of 12185 endpoints miss, by 2.782 ns in all
+    fail slew/func/SS: 71 pins over; worst retire_map[197]_reg/SE 0.3643 ns (at most 0.32), retire_map[198]_reg/SE 0.3643 ns (at most 0.32)
+    VDD Worstcase IR drop: 3.30e-03 V  Percentage drop  : 0.47 %
+    VSS Worstcase IR drop: 2.81e-03 V  Percentage drop  : 0.40 %
+    Total power      : 2.03e-02 W
+
+Global-route estimates had read +6.2 ps, so the extracted wires of the unclean route
+cost about 70 ps on the staging-register to pin-bitmap paths (the begin's map-to-bitmap
+conversion). The slew misses are mostly the scan enable tree into the retirement map
+flops, which no repair after the clock tree saw, since the flow leaves ``scan_en`` free
+and its net is buffered only at placement. Hold holds in both modes at both corners.
+The own checks on the final database passed: every register clocked in both modes, scan
+shift through all eight chains, the four-state reset simulation on the final netlist,
+the floorplan and scan targets (51.32% placed utilization), SLVT 0.25% and the exclusion
+check. The routing check had not finished when this record was written, and function,
+logic and decks were not part of the run.
