@@ -157,5 +157,10 @@ and its net is buffered only at placement. Hold holds in both modes at both corn
 The own checks on the final database passed: every register clocked in both modes, scan
 shift through all eight chains, the four-state reset simulation on the final netlist,
 the floorplan and scan targets (51.32% placed utilization), SLVT 0.25% and the exclusion
-check. The routing check had not finished when this record was written, and function,
-logic and decks were not part of the run.
+check. The routing check failed on the same classes as the router's report, and function,
+logic and decks were not part of the run. Its last lines::
+
+    figures: die_area_um2=27209 core_area_um2=26459 cell_area_um2=9244 wire_length_um=6.5391e+05 power_mw=20.303 period_ns=1.111 setup_slack_ns=-0.062461 hold_slack_ns=0.004928
+    SIGNOFF FAIL flagfish_ckpt (not signed off): 10 passed; failed: routing, slack, clocks, electrical; not applicable: antenna, record
+
+Its die and core areas are those of the bounding box (232.20 x 117.18 um), not of the L.

@@ -14,10 +14,11 @@ enters on the west edge, dispatch leaves on both inner notch edges, retire, comm
 and scan enter on the south edge. The five macros of each leg sit at its outer end.
 
 **Status: not signed off.** The first pass to GDS (RTL of commit a21052c, layout scripts of
-commit 7506f72) has been judged by `signoff run --only timing,layout` in both modes: in the timing and layout groups, setup at SS in `func` misses by 62.5 ps, slew misses at 71 pins, and the router leaves 12,131 markers. Every miss is listed with its figure in signoff/pending and
+commit 7506f72) has been judged by `signoff run --only timing,layout --record` in both modes (figures in
+runs/signoff.csv): in the timing and layout groups, setup at SS in `func` misses by 62.5 ps, slew misses at 71 pins, and the router leaves 12,131 markers. Every miss is listed with its figure in signoff/pending and
 below. The other groups of the full run have not been run on the routed design. Detailed routing was stopped after three passes with 12,131 router markers left,
-so the layout is not clean. The routing check of that run had not finished when these
-figures were written, and runs/signoff.csv has not been written.
+so the layout is not clean. The routing check counts the same classes as the router (4,062
+end-of-line markers on M2 and more on M3 to M5, cut spacing near the supply straps).
 
 ## RTL freeze
 
@@ -91,7 +92,7 @@ the aim of 20 minutes.
 The design is not signed off. What stands open:
 
 - The full `signoff run` of the routed design has not been made. This pass recorded the
-  timing and layout groups (`signoff run --only timing,layout` on the final database; placement, grid, macros, parasitics, corners, power and IR passed, slack and electrical failed). The function group passed at commit 3bda23e
+  timing and layout groups (`signoff run --only timing,layout` on the final database; placement, grid, macros, parasitics, corners, power, IR, constrained, exceptions and sdc passed; routing, slack, clocks and electrical failed). The function group passed at commit 3bda23e
   (bench, coverage, mutants), and the logic group on the clock-tree database at commit
   78c96e1 (size, equivalence, RTL against netlist, crossings; structure then failed on the
   command word's reserved bits, now allowed). Gate-level simulation, DRC and LVS have not
