@@ -16,7 +16,7 @@ SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/common.tcl
 
 .PHONY: all platform synth floorplan pdn place cts grt route eco final check-exclusion test-exclusion check-floorplan test-floorplan \
-	check-slvt test-slvt check-clocked test-clocked test-place-stops views test-views scan-sim test-scan-sim xprop xprop-final test-xprop test-sdc bench signoff signoff-run signoff-steps function early ci clean FORCE
+	check-slvt test-slvt check-clocked test-clocked test-place-stops views test-views scan-sim test-scan-sim test-scan-order xprop xprop-final test-xprop test-xprop-final test-sdc bench signoff signoff-run signoff-steps function early ci clean FORCE
 
 all: place
 
@@ -206,11 +206,27 @@ test-scan-sim: $(BUILD_DIR)/7_final.odb
 	  > $(BUILD_DIR)/scan_bad.log; status=$$?; cat $(BUILD_DIR)/scan_bad.log; test $$status -eq 1
 	grep -E "^chain 3 .* FAIL$$" $(BUILD_DIR)/scan_bad.log
 
+test-scan-order: $(BUILD_DIR)/7_final.odb
+	tclsh tests/cases/scan_shift/swap_registers.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD_DIR)/scan_swap/swapped.v
+	tclsh scripts/scan_shift_sim.tcl -work $(BUILD_DIR)/scan_swap $(BUILD_DIR)/scan_swap/swapped.v $(SCAN_CHAINS) \
+	  > $(BUILD_DIR)/scan_swap.log; status=$$?; cat $(BUILD_DIR)/scan_swap.log; test $$status -eq 1
+	grep -E "^FAIL scan: chain 5 position [0-9]+ .* holds the data of chain 5 position [0-9]+$$" $(BUILD_DIR)/scan_swap.log
+	grep -E "^chain 5 length ([0-9]+) \(listed \1\) inverted (yes|no) \(expected \2\) in order [0-9]+ of \1 FAIL$$" $(BUILD_DIR)/scan_swap.log
+
+XPROP_SEEDS ?= 1,2,3
+
 xprop:
-	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_rtl $(RTL)
+	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_rtl -seeds $(XPROP_SEEDS) $(RTL)
 
 xprop-final: $(BUILD_DIR)/7_final.odb
-	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_final $(SCAN_NETLIST)
+	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_final -seeds $(XPROP_SEEDS) $(SCAN_NETLIST)
+
+test-xprop-final: $(BUILD_DIR)/7_final.odb
+	tclsh tests/cases/xprop/cut_netlist_reset.tcl $(SCAN_NETLIST) $(BUILD_DIR)/xprop_final_bad/7_final_cut.v
+	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_final_bad -seeds 1 -idle x -cycles 100 \
+	  $(BUILD_DIR)/xprop_final_bad/7_final_cut.v > $(BUILD_DIR)/xprop_final_bad.log; \
+	  status=$$?; cat $(BUILD_DIR)/xprop_final_bad.log; test $$status -eq 1
+	grep -E "^FAIL xprop: [a-z_]+ is x in cycle" $(BUILD_DIR)/xprop_final_bad.log
 
 test-xprop:
 	tclsh tests/cases/xprop/drop_reset.tcl $(BUILD_DIR)/xprop_bad
@@ -245,7 +261,7 @@ ci:
 # The sign-off run: the flow to GDS, the command with its record, and the own
 # checks on the final database. Every step runs, and the run fails if any did.
 SIGNOFF_STEPS := final signoff-run check-exclusion check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
-	xprop xprop-final test-xprop views test-views
+	test-scan-order xprop xprop-final test-xprop test-xprop-final views test-views
 
 signoff-run: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 	signoff run signoff/$(TOP).toml --record -j $(THREADS)

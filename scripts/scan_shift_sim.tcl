@@ -101,6 +101,21 @@ if {[catch {cell_models $work} library]} {
   exit 2
 }
 
+# taps on every scan register, in chain list order
+set channel [open [file join $work scan_taps.svh] w]
+puts $channel "localparam int REGISTERS = [dict size $registers];"
+puts $channel "wire \[REGISTERS-1:0\] taps;"
+puts $channel "string names \[REGISTERS\];"
+set index 0
+foreach chain [lsort -integer [array names members]] {
+  foreach name $members($chain) {
+    puts $channel "assign taps\[$index\] = dut.\\$name .QN;"
+    puts $channel "initial names\[$index\] = \"[string map {\\ \\\\ \" \\\"} $name]\";"
+    incr index
+  }
+}
+close $channel
+
 # compile
 set sources [list \
   [file join $repo tb fakeram_fault_pkg.sv] \
@@ -109,8 +124,8 @@ set sources [list \
   [file join $repo scripts scan_shift_sim.sv]]
 set image [file join $work scan_shift_sim.vvp]
 set start [clock seconds]
-if {[catch {exec timeout $limit iverilog -g2012 -s scan_shift_sim -o $image {*}$sources 2>@1} message]} {
-  set lines [lsearch -all -inline -regexp [split $message \n] {error|Error|syntax}]
+if {[catch {exec timeout $limit iverilog -g2012 -I $work -s scan_shift_sim -o $image {*}$sources 2>@1} message]} {
+  set lines [lsearch -all -inline -regexp [split $message \n] {error|Error|syntax|assert}]
   puts stderr "scan_shift_sim: iverilog failed: [join [lrange $lines 0 9] \n]"
   exit 2
 }
@@ -132,12 +147,25 @@ set results [lsearch -all -inline -regexp $lines {^(chain \d|PASS scan|FAIL scan
 foreach line $results {
   puts $line
 }
+
+# the order figures must cover every scan register
+set ordered 0
+foreach line $results {
+  if {[regexp {^chain \d+ .* in order (\d+) of \d+ PASS$} $line -> count]} {
+    incr ordered $count
+  }
+}
 set passed [expr {!$status
                   && [llength [lsearch -all -regexp $results {^chain \d.* PASS$}]] == 8
                   && [llength [lsearch -all -regexp $results {FAIL}]] == 0
-                  && [llength [lsearch -all -regexp $results {^PASS scan}]] == 1}]
+                  && [llength [lsearch -all -regexp $results {^PASS scan}]] == 1
+                  && $ordered == [dict size $registers]}]
 if {!$passed && [lsearch -regexp $results {^FAIL scan}] < 0} {
-  puts "FAIL scan: the shift run gave no verdict (exit status $status), see $log"
+  if {!$status && $ordered != [dict size $registers]} {
+    puts "FAIL scan: order shown for $ordered of [dict size $registers] scan registers"
+  } else {
+    puts "FAIL scan: the shift run gave no verdict (exit status $status), see $log"
+  }
 }
 puts "scan_shift_sim: shift [expr {$passed ? "passed" : "FAILED"}] in [expr {[clock seconds] - $start}] s"
 exit [expr {!$passed}]

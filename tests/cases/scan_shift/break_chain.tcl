@@ -6,39 +6,17 @@ if {$argc != 3} {
   exit 2
 }
 lassign $argv netlist chains output
+source [file join [file dirname [info script]] netlist_edit.tcl]
 set chain 3
 set position 10
 
-set channel [open $chains r]
-set order {}
-set current -1
-while {[gets $channel line] >= 0} {
-  if {[regexp {^chain (\d+) } $line -> current]} {
-    continue
-  }
-  if {$current == $chain} {
-    lappend order $line
-  }
-}
-close $channel
+set order [chain_order $chains $chain]
 if {[llength $order] <= $position} {
   puts stderr "break_chain: chain $chain has only [llength $order] registers"
   exit 2
 }
 
-set channel [open $netlist r]
-set text [read $channel]
-close $channel
-
-# connection list of one instance, found by its name with or without escape
-proc instance_span {name} {
-  regsub -all {[][{}()*+?.\\^$|]} $name {\\&} pattern
-  if {![regexp -indices "\n\\s*\\S+\\s+\\\\?$pattern\\s*\\((\[^;\]*)\\);" $::text -> span]} {
-    puts stderr "break_chain: no instance $name in the netlist"
-    exit 2
-  }
-  return $span
-}
+read_netlist $netlist
 
 set source [lindex $order [expr {$position - 2}]]
 set bypassed [lindex $order [expr {$position - 1}]]
@@ -58,8 +36,5 @@ if {[regsub {\.SI\([^()]+\)} $connections ".SI($source_net)" connections] != 1} 
 }
 set text [string replace $text {*}$span $connections]
 
-file mkdir [file dirname $output]
-set channel [open $output w]
-puts -nonewline $channel $text
-close $channel
+write_netlist $output
 puts "break_chain: chain $chain bypasses $bypassed, $target now reads [string trim $source_net]"
