@@ -8,6 +8,25 @@ proc placement_failures {} {
     lappend failures "unconstrained endpoints"
   }
 
+  # check_setup misses an input without a delay when a register also reaches its
+  # endpoints, and a delay removed with unset_input_delay or unset_output_delay,
+  # which leaves an empty delay on the port. Every port must therefore also have
+  # a finite slack. An unloaded input reads a slack of 0 and passes without a delay.
+  foreach {direction ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
+    foreach port $ports {
+      set untimed {}
+      foreach side {max min} {
+        set slack [get_property $port slack_$side]
+        if {![string is double -strict $slack] || !(abs($slack) < 1e6)} {
+          lappend untimed $side
+        }
+      }
+      if {$untimed ne {}} {
+        lappend failures "$direction [get_full_name $port] untimed for [join $untimed { and }]"
+      }
+    }
+  }
+
   # the one outline vertex inside the die box is the notch corner
   set die_points [[$block getDieAreaPolygon] getPoints]
   for {set i 0} {$i < [$die_points size]} {incr i} {
