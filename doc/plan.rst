@@ -681,6 +681,21 @@ at SS, and the driver of every net over the slew limit, its SLVT twin. The
 twins share the layout apart from the implant, so no wire changes. A net
 whose slew the swap does not cure needs a buffer and a routing ECO.
 
+Scan enable nets are split before detailed routing, at global route. Their
+loads are the ``SE`` pins of a cluster of registers and clock gates, and the
+wire to the farthest of them runs long on the thin lower layers, whose
+resistance the wire estimate reads low. One such net (61 loads, 39.5 um from
+its driver to the farthest) reached 332 ps of slew at SS after extraction,
+against the 320 ps limit, while the estimate passed it. Every net whose loads
+are all ``SE`` pins and whose farthest load lies more than 30 um (Manhattan)
+from its driver hands the farther half of its loads to a new buffer of the
+driver's type, placed at their centre. ``scan_en`` is held at 0 in ``func``
+and has about 4 ns of setup slack in ``shift``, so the buffers cost nothing
+that sign-off times. The flow's own constraints leave ``scan_en`` free, and
+there the paths from ``scan_en`` to the clock gates' enables lose about 13 ps.
+An incremental detailed route on a routed database of this size routes every
+net again (about two hours), so this cannot be left to the ECO stage.
+
 Cell mix
 --------
 
