@@ -69,6 +69,16 @@ propagated clocks, from the flow's estimates or, where named, from ``signoff``.
      - 78,328
      - 20,594
      - route_327bc28.rst
+   * - 6ac5759
+     - sign-off, from a clean checkout (``make signoff``)
+     - +11.5 (signoff, func SS)
+     - 0
+     - +3.0 ps at FF (signoff)
+     - 0 (global route)
+     - 0
+     - 78,333
+     - 20,594
+     - pass3_6ac5759.rst
 
 The die area of the first two rows is the free area of the L that utilization counts
 against; from commit a21052c on it is the area of the L outline (20,594.4 um2, with
