@@ -15,7 +15,9 @@ and scan enter on the south edge. The five macros of each leg sit at its outer e
 
 **Status: SIGNOFF PASS.** The third pass (RTL of commit a21052c, layout scripts of
 commit 6ac5759) was built by `make signoff` from a clean checkout, from synthesis to GDS,
-the sign-off run and the own checks, in 3 h 53 min with a peak of 25.8 GB. The full
+the sign-off run and the own checks, in 3 h 53 min with a peak of 25.8 GB (the clone
+was fast-forwarded from 17a4009 to 6ac5759 during placement, before the one changed
+script ran; runs/pass3_6ac5759.rst). The full
 `signoff run --record` on its final database, run from the main checkout at commit
 73f4d69, ends **SIGNOFF PASS** with 28 checks passed: setup and hold in both modes at
 every corner, slew, capacitance, routing, DRC, LVS, gate-level simulation, logic
