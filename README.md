@@ -87,9 +87,9 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make test-*` | each own check seen failing on a planted bad input from tests/cases/ |
 
 Stages run again when the content of their inputs changes, not their dates. `build/`
-may be a link to a folder outside the checkout. `make ci` passed 16 of 16 steps on a
-fresh clone of commit 5e4f471 in 44 minutes at 6 threads, against the aim of 20 minutes;
-placement is 34 minutes of it. `make signoff THREADS=8` took 3 h 53 min with a peak of
+may be a link to a folder outside the checkout. `.ci/run` (`make ci` at 8 threads)
+passed 16 of 16 steps on a fresh clone of commit b3ccfa6 in 47 minutes, against the aim
+of 20 minutes; synthesis and placement are 36 minutes of it. `make signoff THREADS=8` took 3 h 53 min with a peak of
 25.8 GB (detailed route) on a fresh clone of the third pass, while the machine also ran
 other work; detailed routing alone takes 2 hours.
 
@@ -131,7 +131,7 @@ The design is signed off (SIGNOFF PASS, third pass). What stays open or unchecke
   at 0.5 mW each, so they are estimates.
 - Size: 74,238 synthesized cells against the estimate of 48,000 with `PIN_CONTEXTS` at its
   lowest accepted value (row `planned_cells` in signoff/pending).
-- `make ci` takes 44 minutes against the aim of 20. Timing- and routability-driven
+- `make ci` takes 47 minutes against the aim of 20. Timing- and routability-driven
   global placement spends most of it in eight routability rounds that each fall back to
   a snapshot at a weighted congestion near 1.1.
 - The placement stops are seen failing on every kind of fault they check. The off-grid
