@@ -475,10 +475,11 @@ Floorplan
 
 The outline is an L, a rectangle of 2:1 with its north-east quarter removed
 for the scheduler's wakeup array. The die is a true six-vertex polygon, and
-the core is the same L set in by 1.08 um on every side. ``flow/floorplan.tcl``
-sizes it from the synthesized netlist, so that the cells and the ten macros
-fill 46% of the free area, which is the core area of the L. With a core width
-W = 2H and a notch of W/2 by H/2, the free area is 1.5 H squared:
+the core is the same L set in by 1.08 um on every side. The outline was sized
+from the synthesized netlist of the RTL freeze (commit a21052c,
+``PIN_CONTEXTS`` 4), so that its cells and the ten macros fill 46% of the free
+area, which is the core area of the L. With a core width W = 2H and a notch of
+W/2 by H/2, the free area is 1.5 H squared:
 
 ::
 
@@ -490,30 +491,36 @@ W = 2H and a notch of W/2 by H/2, the free area is 1.5 H squared:
 A_synth is the area of every instance of the synthesized netlist, the macros
 included. H is a whole number of row pairs (0.270 um rows) and W of site
 pairs (0.054 um sites), which keeps the notch corner on the row and site grid.
-The scan swap, the port buffers and the repair buffers are added after the
-floorplan, so the placed utilization comes out higher.
 
-.. list-table:: Outline of commit 6c301d6 (``PIN_CONTEXTS`` 6)
+The outline has been given to integration, so it is fixed. ``flow/floorplan.tcl``
+takes the frozen sizes below as its input and no longer derives them, so a
+change of the netlist (an ECO or a synthesis setting) cannot move the die. The
+floorplan check fails when the die differs from them, and the sign-off limits
+hold the bounding box (``die_area_um2``) to 27,209 um2. The utilization at
+floorplan is then a result, checked against 46% within one point. The scan
+swap, the port buffers and the repair buffers are added after the floorplan,
+so the placed utilization comes out higher.
+
+.. list-table:: Outline frozen at RTL freeze (commit a21052c)
    :header-rows: 1
    :widths: 50 50
 
    * - figure
      - value
    * - die
-     - 238.68 x 120.42 um
+     - 232.20 x 117.18 um (bounding box 27,209 um2)
    * - notch
-     - 118.26 x 59.13 um
-   * - free area
-     - 20,978 um2
+     - 115.02 x 57.51 um
+   * - die area of the L
+     - 20,594 um2
+   * - free area (core of the L)
+     - 19,844 um2
    * - A_synth
-     - 9,652 um2 (46.01%)
-   * - utilization as placed
-     - 48.70%
+     - 9,121 um2 (45.96%)
 
 The planned outline of 210 x 105 um with a 105 x 52 um notch has 16,590 um2
 of free area, room for 7,631 um2 at 46%, and was too small for the
-synthesized area. The outline is derived again from the synthesized area of
-the final RTL and fixed at RTL freeze.
+synthesized area.
 
 The data flow runs from decode on the west edge to dispatch on the two inner
 notch edges, so the map, its read ports and the Q registers sit around the

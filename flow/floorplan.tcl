@@ -8,24 +8,33 @@ link_design $top
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the synthesized cells
-set target_utilization 0.46
+# synthesized area, for the utilization at floorplan
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# The L is a 2:1 core with its north-east quarter removed, so its free area is
-# 1.5 core heights squared. Height snaps to two rows and width to two sites,
-# which keeps the notch corner on the row and site grid.
+# The outline was fixed at RTL freeze and is given to integration, so it is an
+# input here, not derived from the netlist. The core is the L set in by the
+# margin, and the notch corner stays on the row and site grid.
 set row_height 0.27
 set site_width 0.054
 set margin 1.08
-set core_height [expr {2 * $row_height * round(sqrt($cell_area / $target_utilization / 1.5) / (2 * $row_height))}]
-set core_width [expr {2 * $site_width * round(2 * $core_height / (2 * $site_width))}]
-set notch_width [expr {$core_width / 2}]
-set notch_height [expr {$core_height / 2}]
+set frozen_die_width 232.20
+set frozen_die_height 117.18
+set frozen_notch_width 115.02
+set frozen_notch_height 57.51
+set core_width [expr {$frozen_die_width - 2 * $margin}]
+set core_height [expr {$frozen_die_height - 2 * $margin}]
+set notch_width $frozen_notch_width
+set notch_height $frozen_notch_height
+foreach {length pitch} [list $core_height [expr {2 * $row_height}] $core_width [expr {2 * $site_width}] \
+                          $notch_height $row_height $notch_width $site_width] {
+  if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+    error "frozen outline: $length um is off the $pitch um grid"
+  }
+}
 set free_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
 
 set die_width [expr {$core_width + 2 * $margin}]

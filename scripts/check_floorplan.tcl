@@ -13,6 +13,7 @@ set supply_pin_layer M9
 set macro_master fakeram7_64x28
 set edge_reach 2.5
 set column_reach 3.24
+set frozen_outline {232.20 117.18 115.02 57.51}
 
 set failures {}
 proc fail {message} {
@@ -106,6 +107,17 @@ if {$width < 1.8 * $height || $width > 2.2 * $height} {
 }
 if {abs(double($notch_width) / $width - 0.5) > 0.05 || abs(double($notch_height) / $height - 0.5) > 0.05} {
   fail "notch is not the north-east quarter"
+}
+
+# the outline given to integration at RTL freeze
+set measured [list $width $height $notch_width $notch_height]
+set frozen {}
+foreach length $frozen_outline {
+  lappend frozen [expr {round($length * $dbu)}]
+}
+if {$x0 != 0 || $y0 != 0 || $measured ne $frozen} {
+  fail [format "die %.2f x %.2f um less a %.2f x %.2f um notch, frozen outline %.2f x %.2f um less %.2f x %.2f um" \
+    [um $width] [um $height] [um $notch_width] [um $notch_height] {*}$frozen_outline]
 }
 
 # utilization of the free area of the L

@@ -73,3 +73,9 @@ min = 1.0
 [[goal]]
 figure = "bench_abort_latency_cycles"
 max = 4
+
+# outline fixed at RTL freeze: the bounding box of the L, 232.20 x 117.18 um
+[[goal]]
+figure = "die_area_um2"
+min = 27209
+max = 27210

@@ -65,4 +65,10 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# die two rows taller than the frozen outline, notch corner unchanged
+initialize_floorplan -site asap7sc7p5t \
+  -die_area {0 0 232.2 0 232.2 59.67 117.18 59.67 117.18 117.72 0 117.72} \
+  -core_area {1.08 1.08 231.12 1.08 231.12 58.59 116.1 58.59 116.1 116.64 1.08 116.64}
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
 write_db $::env(BUILD_DIR)/floorplan_bad.odb
