@@ -86,49 +86,76 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 64 18
+   :widths: 18 50 16 16
 
    * - module
      - contents
+     - first estimate
      - planned cells
    * - ``rename_map``
      - 32 x 8 live map, 18 read ports, bypass and select, writes, restore mux
      - 9,000
+     - 15,900
    * - ``free_list``
      - 224 x 8 circular list in eight banks of 28 entries, six-tag head
        window, six releases a cycle, head restore, allocation and commit
        counts
      - 12,000
+     - 10,200
    * - ``pin_tracker``
      - ``PIN_CONTEXTS`` x 256 pin bitmaps, 256-bit held map, map-to-bitmap
        conversion at a begin, release check, six drain lanes
      - 17,000
+     - 26,100
    * - ``retire_unit``
      - Retire register, 32 x 8 retirement map, commit head and count
      - 3,000
+     - 4,300
    * - ``slot_manager``
      - 64 slots, branch and transaction classes, branch sequence numbers,
        context records, younger-slot search
      - 5,000
+     - 13,200
    * - ``snapshot_store``
      - Staging registers, parity, ten ``ckpt_sram``, restore data and parity
        check, macro hold buffers
      - 4,000
+     - 1,800
    * - ``abort_sequencer``
      - Command register, decode, configuration registers, restore control
      - 1,500
+     - 500
    * - ``rename_pipe``
      - D and Q registers, handshakes, stall and flush
      - 3,000
+     - 2,600
    * - ``flagfish_ckpt``
      - Top
      - 54,500 in all
+     - 74,600 in all
 
-The planned counts are estimates, and they add up to more than the
-requirement's estimate of 48,000. The map-to-bitmap conversion at a begin
-alone is about 12,000 cells, and the hold buffers on the macro inputs about
-1,800. The first synthesis came to 74,245 cells with four pin contexts, about
-1.55 times the requirement's estimate (see Pin contexts and size).
+The first estimates were made before any RTL and already added up to more
+than the requirement's estimate of 48,000. The planned cells are those of the
+synthesized RTL with four pin contexts, mapped by the project's recipe with
+the hierarchy kept (74,624 cells at commit 689f364, whose flat synthesis gave
+74,245, and 74,238 at the RTL freeze). They replace the first estimates as the
+plan. Three causes account for the difference, and none of them adds or
+removes function:
+
+* The delay-oriented mapping, which the clock needs at SS, gives about 30%
+  more cells than the default script on the same RTL (74,121 against 57,044).
+  At the default script's density the block would be about 57,000 cells.
+* The map-to-bitmap conversion at a begin (about 12,000 cells) and the
+  eighteen read ports of the map with their in-group bypass were
+  underestimated, since each read port is a 32-way 8-bit select and each
+  bypass compares against up to five earlier destinations.
+* The slot manager's younger-slot search and span check over 64 slots came
+  to about 13,000 cells against 5,000.
+
+The snapshot store and the abort sequencer came out below their estimates,
+because the hold buffers on the macro inputs are added at the clock tree and
+are not counted here. Per-unit figures and the mapping study are recorded in
+``runs/synthesis.rst``.
 
 Snapshot store
 --------------
@@ -335,13 +362,22 @@ register clock pin that no clock reaches.
 
 After synthesis every ``DFFHQNx*`` becomes the ``SDFHx*`` of the same size and
 threshold voltage. Scan uses eight chains of equal length, 738 or 739
-registers (5,908 in all) in the placement of commit a21052c, stitched by
-location after global placement. The registers are split into eight strips of equal count
+registers (5,908 in all). The chains are first stitched by location after
+global placement. The registers are split into eight strips of equal count
 from west to east, and each strip is walked in bands of four rows, alternately
 east and west. Every ``scan_in`` and ``scan_out`` bit passes through a
 ``BUFx2_ASAP7_75t_R`` placed next to its end of the chain, so that the wire to
 the pin never loads a register output. The kit's scan flop has only an
 inverted output, so the chains invert at each stage.
+
+Once the clock tree is built, each chain is stitched again with the same
+registers, leaf by leaf. The leaves of a chain are taken in bands of 6.48 um
+from south to north, alternately east and west, and the registers of a leaf
+nearest first, so that neighbours share a leaf buffer wherever they can. The
+port buffers move to the new ends, and the order is written again for the
+shift simulation. A chain stitched by location changes leaf at about half of
+its hops, and each such hop between two leaves whose clocks differ needs hold
+buffers in the flow, which times the shift path at the functional clock.
 
 Timing budget
 -------------
@@ -595,12 +631,19 @@ buffer, which clocks it at the registers' mean arrival (296 to 305 ps against
 Common path pessimism removal leaves only the unshared branches under OCV,
 which is the 10 ps in the budget.
 
+The tree builder can leave a single register on a branch net, a level above
+the leaves of its branch, where it is clocked 30 to 40 ps ahead of the rest.
+Three registers were left so, two of them behind clock gates (a free-list bank
+and a pin context, whose spread at the registers was 35 and 40 ps), and each
+is moved to the nearest leaf below its branch net. The flow prints the
+arrival spread at the registers of every gated branch and of the free tree.
+
 The constraints are read again once the tree is built, so that the port
 budgets count from the propagated mean arrival, and setup and hold are then
 repaired at the slow and fast corners together. The macros' inputs need about
-50 ps of hold at every corner, and the scan paths between neighbouring flops
-need hold buffers as well, because the flow times them at the functional
-clock with ``scan_en`` free.
+50 ps of hold at every corner. Scan hops between two leaves need hold
+buffers as well, because the flow times them at the functional clock with
+``scan_en`` free.
 
 Power grid and IR drop
 ----------------------

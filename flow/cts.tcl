@@ -22,6 +22,72 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
+# A clock buffer whose output net is unconnected is a dummy load of the tree
+proc live_clock_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[[$inst findITerm Y] getNet] ne "NULL"}]
+}
+
+proc leaf_nets_below {net} {
+  set below {}
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {[$sink isInputSignal] && [live_clock_buffer $inst]} {
+      lappend below {*}[leaf_nets_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  if {$below eq {}} {
+    return [list $net]
+  }
+  return $below
+}
+
+# registers left on branch nets
+# The tree builder leaves an odd register on a net that also drives tree
+# buffers, a level above the leaves of its branch, so it is clocked 30 to 40 ps
+# ahead of its neighbours (a free-list bank and a pin context behind their gates
+# in the third pass). Each such register moves to the nearest leaf below.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set branch 0
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend registers $sink
+    } elseif {[live_clock_buffer $inst]} {
+      set branch 1
+    }
+  }
+  if {!$branch || $registers eq {}} {
+    continue
+  }
+  set leaves [leaf_nets_below $net]
+  foreach sink $registers {
+    lassign [$sink getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $sink disconnect
+    $sink connect $best
+    puts [format "register %s moves from branch net %s to leaf %s, %.1f um from its buffer" \
+      [[$sink getInst] getName] [$net getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  }
+}
+
 # nets of the free tree, from the port through tree buffers only
 set clock_net [[$block findBTerm clk] getNet]
 set free_nets {}
@@ -107,6 +173,116 @@ foreach pin $macro_pins {
     [$feed getName] $name [expr {double($best_distance) / $dbu}] [$best getName]]
   incr macro_index
 }
+# scan chains by clock leaf
+# Chains were stitched by location before the tree existed, so neighbours often
+# hang on different leaves, and each such hop needed hold buffers (3,247 in the
+# third pass). Every chain keeps its registers but is stitched again leaf by
+# leaf: leaves in bands from south to north, alternately east and west, and the
+# registers of a leaf nearest first. The port buffers move to the new ends.
+set leaf_band [expr {round(6.48 * $dbu)}]
+set scan_chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set in_buffer [$block findInst scan_in_${chain}_buffer]
+  set out_buffer [$block findInst scan_out_${chain}_buffer]
+  set in_net [[$in_buffer findITerm Y] getNet]
+
+  # present order, from scan_in
+  set order {}
+  set net $in_net
+  while {1} {
+    set next ""
+    foreach sink [$net getITerms] {
+      if {[[$sink getMTerm] getName] eq "SI"} {
+        set next [$sink getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend order $next
+    set net [[$next findITerm QN] getNet]
+  }
+
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {leaf members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set band [expr {($sum_y / [llength $members]) / $leaf_band}]
+    lappend keyed [list $members $band [expr {$band % 2 ? -$x : $x}]]
+  }
+
+  set new_order {}
+  lassign [$in_buffer getLocation] cursor_x cursor_y
+  foreach group [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    set left [lindex $group 0]
+    while {$left ne {}} {
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach inst $left {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $cursor_x) + abs($y - $cursor_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend new_order $inst
+      lassign [$inst getLocation] cursor_x cursor_y
+    }
+  }
+
+  # stitch again
+  set hops_before 0
+  set hops_after 0
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    incr hops_before [expr {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]}]
+  }
+  foreach from [lrange $new_order 0 end-1] to [lrange $new_order 1 end] {
+    incr hops_after [expr {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]}]
+  }
+  foreach inst $order {
+    [$inst findITerm SI] disconnect
+  }
+  set out_pin [$out_buffer findITerm A]
+  $out_pin disconnect
+  [[lindex $new_order 0] findITerm SI] connect $in_net
+  foreach from [lrange $new_order 0 end-1] to [lrange $new_order 1 end] {
+    [$to findITerm SI] connect [[$from findITerm QN] getNet]
+  }
+  $out_pin connect [[[lindex $new_order end] findITerm QN] getNet]
+  $in_buffer setLocation {*}[[lindex $new_order 0] getLocation]
+  $out_buffer setLocation {*}[[lindex $new_order end] getLocation]
+  puts [format "scan chain %d: %d registers, %d leaves, %d hops between leaves before and %d after" \
+    $chain [llength $new_order] [dict size $groups] $hops_before $hops_after]
+  lappend scan_chains $new_order
+}
+
+# chain order for the shift simulation, scan_in first
+set report [open $build_dir/scan_chains.txt w]
+set chain 0
+foreach order $scan_chains {
+  puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
+  foreach inst $order {
+    puts $report [string map {\\ {}} [$inst getName]]
+  }
+  incr chain
+}
+close $report
+
 global_connect
 detailed_placement
 
@@ -130,11 +306,46 @@ foreach inst [find_macros] {
 }
 report_clock_skew -hold -digits 1
 
+# clock arrival spread at the registers, by gated branch and on the free tree
+set gated {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set arrivals {}
+  foreach leaf [leaf_nets_below [[$gate findITerm GCLK] getNet]] {
+    foreach sink [$leaf getITerms] {
+      if {[[$sink getMTerm] getName] eq "CLK" && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+        lappend arrivals [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise]
+        lappend gated [$sink getInst]
+      }
+    }
+  }
+  if {$arrivals ne {}} {
+    puts [format "gated branch %s: %d registers, arrival %.1f to %.1f ps, spread %.1f ps" [$gate getName] [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  }
+}
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $gated $inst] < 0} {
+    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+}
+puts [format "free tree: %d registers, arrival %.1f to %.1f ps, spread %.1f ps" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+
 # setup and hold repair, both corners at once
 # The sign-off extraction read slew up to 14% over the flow's estimate on the
 # scan enable's tree (limit 320 ps), so the flow repairs to a fifth below it.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
+estimate_parasitics -placement
+set fast [sta::find_scene fast]
+puts [format "before hold repair, fast corner: hold WNS %.1f ps TNS %.1f ps" \
+  [expr {1e12 * [sta::worst_slack_scene $fast min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $fast min]}]]
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
