@@ -720,9 +720,20 @@ Routing and closure
 Global routing reduces the routing resources by 0.5 on M2, which also carries
 the row rails, 0.4 on M3, 0.25 on M4 and 0.15 on M5 to M7, so that wire moves
 up from the two lowest layers. Detailed routing runs until it is clean, at
-most 30 passes. Timing after the tree and at global route is repaired with a
-10 ps setup margin and 15 and 10 ps hold margins, and ``repair_design`` keeps
-a 20% margin to the slew and capacitance limits.
+most 30 passes. Timing after the tree is repaired with a 10 ps setup margin
+and a 15 ps hold margin, and at global route with a 45 ps setup margin and a
+10 ps hold margin. ``repair_design`` keeps a 20% margin to the slew and
+capacitance limits.
+
+The setup margin at global route comes from the third pass, whose global-route
+estimate and extraction were compared endpoint by endpoint on the same
+netlist (18,296 endpoints). The difference is a spread, not a scale: over the
+5,096 endpoints within 100 ps of failing after extraction the estimate was
+optimistic by 3.2 ps at the median, 22.3 ps at the 90th percentile and 46.3 ps
+at the 95th. The 85 endpoints that failed after extraction (all in the pin
+tracker's release and bitmap logic) had estimated slack of +32 to +111 ps, so
+no margin that the repair can reach covers them all, and the last swaps stay
+with the ECO stage.
 
 The flow's wire estimate reads routed paths about 10% short, so the last
 setup misses are closed on the routed database. The ECO stage extracts the

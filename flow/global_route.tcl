@@ -22,7 +22,12 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/6_grt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# The estimate read the third pass's routed endpoints with a spread, not a
+# scale. Over the endpoints within 100 ps of failing after extraction, the
+# estimate was 46 ps optimistic at the 95th percentile, so setup is repaired to
+# that margin here and the routed database needs fewer swaps.
+repair_timing -setup -setup_margin 45 -repair_tns 100
 repair_timing -hold -hold_margin 10
 
 # Scan enable nets whose loads reach far from the driver are split: a buffer of
