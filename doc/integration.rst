@@ -237,3 +237,42 @@ measures it in its workload run (``test=workload``) and reports the largest
 value seen as ``FIGURE abort_latency_cycles``, which the sign-off results list
 as ``bench_abort_latency_cycles`` against the bound. The workload run reports
 3 cycles.
+
+A directed bench (``tb/abort_latency_tb.sv``, run by ``make latency`` with
+Icarus on the RTL) measures every abort kind from its own reset, once with
+decode idle at the command and once with a group accepted at the command's
+edge, so that stage R holds it when the command is decoded. Each case takes a
+checkpoint of the reset map, moves r1 to r12 to new tags and offers a probe
+group from the cycle after the command. Every kind here restores the reset
+map, so the probe must read tag r for register r. A case fails when it takes
+more than 4 cycles, when no group is renamed within 24 cycles, when the
+command is judged illegal, or when a group older than the abort reaches
+dispatch, and also when it takes longer than the architecture's 3 cycles,
+since the latency is to stay unchanged from the architecture. The bench prints
+one line per case and exits non-zero if any case fails.
+
+.. list-table:: Abort latency in cycles (``make latency``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - command (opcode)
+     - decode idle
+     - group in stage R
+   * - branch abort (1)
+     - 3
+     - 3
+   * - transaction abort (2)
+     - 3
+     - 3
+   * - runahead exit (3)
+     - 3
+     - 3
+   * - exception (4)
+     - 3
+     - 3
+
+In every case the probe is accepted at E+1. ``make test-latency`` runs the
+bench on copies of the RTL in which renaming waits 1, 2 or 30 more cycles
+after each restore (``tests/cases/latency/late_restore.tcl``), and each must
+fail: over the architecture's 3 cycles, over the bound of 4, and with no group
+renamed.

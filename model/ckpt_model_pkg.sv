@@ -65,11 +65,12 @@ package ckpt_model_pkg;
 
   // err_context of a cycle that tells whether a group hidden behind the dispatch port had already been
   // renamed: it was renamed before edge at (renamed set), or at edge at or later; checked against the
-  // group's rename edges once it reaches the port
+  // group's rename edges once it reaches the port. Placed is set when dec_ready already told.
   typedef struct packed {
     longint at;
     int     group_id;
     bit     renamed;
+    bit     placed;
   } context_doubt_t;
 
   // a tag in the free list, usable by a rename at an edge after ready_edge
@@ -264,6 +265,7 @@ package ckpt_model_pkg;
     int           stat_tags_high;
     int           stat_context_high;
     int           stat_context_settled;
+    int           stat_context_placed;
     int           stat_context_open;
     int           stat_held;
     int           stat_drained;
@@ -1177,9 +1179,20 @@ package ckpt_model_pkg;
                        inflight.size()));
     endfunction
 
+    // whether D can hold count groups in the cycle that ends at edge x, given dec_ready of that cycle
+    function bit decode_holds(int count, longint x);
+      if (count < 0 || count > 2)
+        return 0;
+      if (!prev_valid || !prev.rst_n || x < reset_high_edge + 2)
+        return 1;
+      return prev.dec_ready == (count < 2);
+    endfunction
+
     // err_context of the cycle that ends at edge now-1. The group that reached the dispatch port at this
     // step may have left D at that edge (or_clear). The oldest group not yet seen may be waiting in D or
-    // may already sit behind the port group, and then the next one is the head of D.
+    // may already sit behind the port group, and then the next one is the head of D. Each place leaves a
+    // different number of groups in D, so dec_ready of that cycle rules places out, and the flag is
+    // checked exactly (placed) when the places left expect the same value.
     function void check_context_flag(port_sample_t s, bit renamed_now);
       longint x = now - 1;
       bit or_clear = renamed_now && last_rho_hi == x;
@@ -1207,14 +1220,34 @@ package ckpt_model_pkg;
         return;
       end
       begin
-        bit in_decode = (or_clear && !s.err_context) || s.err_context == waiting;
-        bit behind_port = hidden && s.err_context == renamed;
-        if (!in_decode && !behind_port)
-          fail($sformatf("err_context %0d fits neither a waiting nor a renamed group %0d", s.err_context, pending[0].id));
-        else if (in_decode && behind_port)
-          stat_context_open++;
+        int ahead = 0;
+        bit head_fits;
+        bit clear_fits;
+        bit port_fits;
+        bit placed;
+        bit in_decode;
+        bit behind_port;
+        foreach (pending[i])
+          if (pending[i].accept_edge <= x - 1)
+            ahead++;
+        head_fits = decode_holds(ahead, x);
+        clear_fits = or_clear && decode_holds(ahead + 1, x);
+        port_fits = hidden && decode_holds(ahead - 1, x);
+        placed = !(((head_fits && !waiting) || clear_fits || (port_fits && !renamed)) &&
+                   ((head_fits && waiting) || (port_fits && renamed)));
+        in_decode = (head_fits && s.err_context == waiting) || (clear_fits && !s.err_context);
+        behind_port = port_fits && s.err_context == renamed;
+        if (!in_decode && !behind_port) begin
+          fail($sformatf("err_context %0d with dec_ready %0d fits neither a waiting nor a renamed group %0d",
+                         s.err_context, prev.dec_ready, pending[0].id));
+          return;
+        end
+        if (placed)
+          stat_context_placed++;
+        if (in_decode && behind_port)
+          stat_context_open += !placed;
         else
-          context_doubts.push_back('{at: x, group_id: pending[0].id, renamed: behind_port});
+          context_doubts.push_back('{at: x, group_id: pending[0].id, renamed: behind_port, placed: placed});
       end
     endfunction
 
@@ -1231,7 +1264,7 @@ package ckpt_model_pkg;
           left.push_back(d);
           continue;
         end
-        n++;
+        n += !d.placed;
         if (d.renamed && d.at - 1 < hi)
           hi = d.at - 1;
         if (!d.renamed && d.at > lo)
@@ -1613,8 +1646,8 @@ package ckpt_model_pkg;
                stat_discarded, stat_parity, stat_held, stat_drained, stat_passed_restore, stat_tags_high);
       $display("model: %0d tags taken out of free-list order, %0d released through a drain after a commit",
                stat_out_of_order, stat_late_unpin);
-      $display("model: %0d cycles err_context, %0d judged against a hidden group's rename edges, %0d open to either value",
-               stat_context_high, stat_context_settled, stat_context_open);
+      $display("model: %0d cycles err_context, %0d checked exactly by dec_ready, %0d judged against a hidden group's rename edges, %0d open to either value",
+               stat_context_high, stat_context_placed, stat_context_settled, stat_context_open);
       $display("model: first cycle after reset: %0d decode, %0d retire groups taken, %0d commands",
                stat_first_cycle[0], stat_first_cycle[1], stat_first_cycle[2]);
     endfunction

@@ -133,6 +133,11 @@ module xprop_sim;
   int           offered_lanes;
   bit           was_reset = 1'b1;
 
+  // a retire offer made while ret_ready is 0, held unchanged until it is taken
+  bit           retire_held = 1'b0;
+  logic [125:0] held_uop;
+  int           held_lanes;
+
   // the core's view: groups inside the block, dispatched lanes not yet retired, live slots
   localparam int KIND_BRANCH = 1;
   localparam int KIND_BEGIN = 2;
@@ -158,6 +163,8 @@ module xprop_sim;
   int legal = 0;
   int restores = 0;
   int resets = 0;
+  int held_offers = 0;
+  int held_cycles = 0;
 
   task automatic forget_all();
     pending.delete();
@@ -168,6 +175,7 @@ module xprop_sim;
     command_edge.delete();
     for (int s = 0; s < 64; s++)
       live[s] = 1'b0;
+    retire_held = 1'b0;
   endtask
 
   // checkpoint kind and lane of a decode group, lane -1 when it has none
@@ -280,7 +288,10 @@ module xprop_sim;
         void'(lane_uop.pop_front());
         void'(lane_position.pop_front());
       end
+      retire_held = 1'b0;
     end
+    if (sampled_ret_valid === 1'b1 && sampled_ret_ready === 1'b0)
+      held_cycles++;
 
     // err_cmd gives the verdict of a command two edges after it was sampled
     while (command_edge.size() > 0 && command_edge[0] <= edges - 2) begin
@@ -354,9 +365,9 @@ module xprop_sim;
   endfunction
 
   // oldest lanes up to the oldest live branch, because the core never retires past an unresolved branch
-  function automatic logic [125:0] retire_group();
+  function automatic logic [125:0] retire_group(int ceiling);
     logic [125:0] group;
-    int limit = allocated;
+    int limit = ceiling;
     int want = range(1, 6);
     int taken = 0;
     for (int s = 0; s < 64; s++)
@@ -466,6 +477,25 @@ module xprop_sim;
     offered_lanes = 0;
   endtask
 
+  function automatic bit squashing(logic [31:0] word);
+    return word[31:28] == 4'd2 || word[31:28] == 4'd3 || word[31:28] == 4'd4;
+  endfunction
+
+  // lanes up to this position survive every command sent and not yet judged, -1 when an exception may
+  // squash them all; a context command on a slot that is not live is illegal and squashes nothing
+  function automatic int squash_floor();
+    int floor = allocated;
+    logic [31:0] word;
+    for (int i = 0; i < command_word.size(); i++) begin
+      word = command_word[i];
+      if (word[31:28] == 4'd4)
+        return -1;
+      if (squashing(word) && live[word[5:0]] && slot_position[word[5:0]] < floor)
+        floor = slot_position[word[5:0]];
+    end
+    return floor;
+  endfunction
+
   // inputs for the cycle that ends at edge next
   task automatic drive(int next);
     logic [32:0] choice;
@@ -483,12 +513,30 @@ module xprop_sim;
       dec_uop = random_group();
     end
 
-    // an offer goes out only while ret_ready is 1, so it is never left waiting across an abort
-    if (ret_ready === 1'b1 && lane_uop.size() > 0 && chance(70)) begin
-      logic [125:0] group = retire_group();
+    // An offer made while ret_ready is 0 waits, and the core then sends no
+    // command that could squash its lanes until it is taken. Reset withdraws it.
+    if (low_at(next) || low_at(next - 1))
+      retire_held = 1'b0;
+    if (retire_held) begin
+      ret_valid = 1'b1;
+      ret_uop = held_uop;
+      offered_lanes = held_lanes;
+    end else if (ret_ready === 1'b1 && lane_uop.size() > 0 && chance(70)) begin
+      logic [125:0] group = retire_group(allocated);
       if (offered_lanes > 0) begin
         ret_valid = 1'b1;
         ret_uop = group;
+      end
+    end else if (ret_ready === 1'b0 && !low_at(next) && !low_at(next - 1) && lane_uop.size() > 0 && squash_floor() >= 0 &&
+                 chance(70)) begin
+      logic [125:0] group = retire_group(squash_floor());
+      if (offered_lanes > 0) begin
+        ret_valid = 1'b1;
+        ret_uop = group;
+        retire_held = 1'b1;
+        held_uop = group;
+        held_lanes = offered_lanes;
+        held_offers++;
       end
     end
 
@@ -496,6 +544,8 @@ module xprop_sim;
       choice = choose_command();
       if (!choice[32] && first)
         choice = {1'b1, configuration()};
+      if (retire_held && squashing(choice[31:0]))
+        choice = '0;
       if (choice[32]) begin
         cmd_valid = 1'b1;
         cmd_data = choice[31:0];
@@ -530,12 +580,12 @@ module xprop_sim;
     sample();
 
     if (edges == last_edge) begin
-      if (groups == 0 || retired == 0 || restores == 0)
-        $display("FAIL xprop: too little traffic, %0d groups dispatched, %0d lanes retired, %0d restores (seed %0d, idle data %s)",
-                 groups, retired, restores, seed, idle);
+      if (groups == 0 || retired == 0 || restores == 0 || held_cycles == 0)
+        $display("FAIL xprop: too little traffic, %0d groups dispatched, %0d lanes retired, %0d restores, %0d cycles of a retire offer waiting (seed %0d, idle data %s)",
+                 groups, retired, restores, held_cycles, seed, idle);
       else if (unknown == 0 && lost == 0)
-        $display("PASS xprop: seed %0d, idle data %s, %0d cycles checked, %0d resets, %0d groups dispatched, %0d lanes retired, %0d of %0d commands legal, %0d restores, no unknown control output",
-                 seed, idle, checked, resets, groups, retired, legal, commands, restores);
+        $display("PASS xprop: seed %0d, idle data %s, %0d cycles checked, %0d resets, %0d groups dispatched, %0d lanes retired, %0d retire offers waiting %0d cycles, %0d of %0d commands legal, %0d restores, no unknown control output",
+                 seed, idle, checked, resets, groups, retired, held_offers, held_cycles, legal, commands, restores);
       if (unknown > 0)
         $display("FAIL xprop: %0d unknown control output samples in %0d cycles (seed %0d, idle data %s)", unknown, checked, seed, idle);
       $finish;

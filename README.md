@@ -45,7 +45,7 @@ Figures come from the third pass (RTL of commit a21052c, layout scripts of commi
 |---|---|---|
 | 6 micro-ops a cycle | 6.0 | sign-off bench, test=workload |
 | 1 checkpoint a cycle | 1.0 | same |
-| abort to first renamed group at most 4 cycles | 3 cycles | same |
+| abort to first renamed group at most 4 cycles | 3 cycles in the workload; 3 cycles for each of the four abort kinds, with and without a group in stage R at the abort (8 of 8 cases) | same; `make latency` |
 | 900 MHz at SS, no negative slack | `func` SS: +11.5 ps (TNS 0), TT: +245.0 ps, FF: +307.4 ps; `shift` SS: +4,432.1 ps, TT: +4,544.6 ps, FF: +4,605.2 ps; paths through the macros rest on their typical-only view and are estimates | full sign-off run |
 | hold at SS and FF | `func` and `shift`: +24.0 ps at SS, +14.0 ps at TT, +3.0 ps at FF | same |
 | slew at most 320 ps (Liberty) | no pin over; worst 309.2 ps at SS, 290.3 ps at TT, 288.7 ps at FF; the five long scan enable nets are split at global route | same |
@@ -59,7 +59,7 @@ Figures come from the third pass (RTL of commit a21052c, layout scripts of commi
 | withdrawn fakeram7_64x256 absent from every netlist, LEF and Liberty | no reference in 281 netlist, 34 LEF and 158 Liberty files under build/, views included | `make check-exclusion` |
 | every register clocked in both modes | 5,918 of 5,918 register clock pins in `func` and `shift` | `make check-clocked` on the final database |
 | scan shift through every chain | 8 of 8 chains shift on the final netlist with every register in its listed place (738 or 739 registers, 5,908 in all) | `make scan-sim` |
-| no unknown control output after reset (four-state) | RTL and final netlist pass, 6 of 6 runs each (seeds 1 to 3, idle inputs at x and at 0, resets in mid-traffic) | `make xprop`, `make xprop-final` |
+| no unknown control output after reset (four-state) | RTL and final netlist pass, 6 of 6 runs each (seeds 1 to 3, idle inputs at x and at 0, resets in mid-traffic, retire offers held waiting while `ret_ready` is 0) | `make xprop`, `make xprop-final` |
 | hand-off views | LEF (cut back to the L), SPEF, netlists, a timing model each at SS and FF; own check passes | `make views` |
 | about 48,000 cells (estimate) | 74,238 synthesized cells at `PIN_CONTEXTS` = 4, 1.55 times the estimate (open); 78,333 cells in the final database | `make synth`, runs/synthesis.rst |
 | bench coverage 90% lines and branches | 100% of lines (419) and branches (127) | full sign-off run |
@@ -83,6 +83,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-exclusion`, `check-floorplan`, `check-slvt`, `check-clocked` | own checks on `CHECK_ODB` (placed database by default) |
 | `make test-place-stops` | the placement stage's stops on planted unconstrained and untimed ports, five illegal macros and a disconnected supply pin |
+| `make latency` | abort-to-rename latency of every abort kind, with and without a group in stage R at the abort, on the RTL |
 | `make scan-sim`, `xprop`, `xprop-final` | scan shift through every chain on the final netlist, with each register's place checked, and the four-state reset simulation with random traffic on the RTL and the final netlist |
 | `make test-*` | each own check seen failing on a planted bad input from tests/cases/ |
 
@@ -99,7 +100,7 @@ other work; detailed routing alone takes 2 hours.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top `flagfish_ckpt` |
 | sim/ | behavioural model of `fakeram7_64x28` (the kit ships an empty stub) |
-| model/, tb/ | reference model and self-checking testbench |
+| model/, tb/ | reference model, self-checking testbench and the directed abort latency bench |
 | constraints/ | SDC of the `func` and `shift` modes and of the flow |
 | flow/ | platform set-up, synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, final database, hand-off views |
 | scripts/ | the project's own checks |
@@ -145,12 +146,20 @@ The design is signed off (SIGNOFF PASS, third pass). What stays open or unchecke
 - The bench drives the block from module variables, because Verilator 5.046 miscompiled
   the gate-level build when the inputs were written only through the virtual interface
   (commit 3bda23e). Other benches built by the same Verilator may be exposed to it.
-- In 31 cycles over all runs the model cannot see the head of the decode register and
-  checks `err_context` against the rename window instead. A branch slot cannot fall in
+- The model tells from `dec_ready` whether the oldest group not yet at the dispatch port
+  waits in D or sits behind the port group. When both places leave D with fewer than two
+  groups it cannot, and it then checks `err_context` against that group's rename edges
+  instead of exactly. The present runs have 27 cycles in which the place is in doubt, and
+  `dec_ready` decides all of them. A branch slot cannot fall in
   the transaction range after a split change, because a configuration is legal only with
   every slot free; test=split_change covers the other direction.
-- The four-state simulation never holds a retire offer waiting, and its netlist planted
+- The four-state simulation holds a retire offer waiting only in the two cycles after an
+  abort opcode (7 to 12 cycles a run), never across an exception, and its netlist planted
   failure uses one seed. With the shortest reset (two edges) the lane and checkpoint
   flags are unknown in cycle 1 while `disp_valid` is 0, which the specification allows;
   the stricter check with idle inputs at 0 starts at cycle 2 in that case.
+- `make latency` restores the reset map only, with no retirement and dispatch always
+  ready, and runs on the RTL alone. Restores of other maps and the latency under
+  backpressure are checked by the model in the sign-off bench, which also fails a
+  restore that meets the bound of 4 cycles but misses the 3 of the interface.
 - `count_ones` and the free-list pointer step are written out in more than one module.
