@@ -16,12 +16,13 @@ SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/common.tcl
 
 .PHONY: all platform synth floorplan pdn place cts grt route eco final check-exclusion test-exclusion check-floorplan test-floorplan \
-	check-slvt test-slvt check-clocked test-clocked test-place-stops views test-views scan-sim test-scan-sim test-scan-order xprop xprop-final test-xprop test-xprop-final test-sdc bench signoff signoff-run signoff-steps function early ci clean FORCE
+	check-slvt test-slvt check-clocked test-clocked test-place-stops views test-views scan-sim test-scan-sim test-scan-order xprop xprop-final test-xprop test-xprop-final latency test-latency test-sdc bench signoff signoff-run signoff-steps function early ci clean FORCE
 
 all: place
 
 # stages run again when the content of their inputs changes, not their dates
-STAMP = @mkdir -p $(@D); sha256sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# (the temporary name carries the shell's process number, since CI runs makes side by side)
+STAMP = @mkdir -p $(@D); sha256sum $(1) > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # technology set-up
 $(REPO)/build/platform.inputs: FORCE
@@ -235,6 +236,23 @@ test-xprop:
 	  status=$$?; cat $(BUILD_DIR)/xprop_bad.log; test $$status -eq 1
 	grep -E "^FAIL xprop: [a-z_]+ is x in cycle" $(BUILD_DIR)/xprop_bad.log
 
+# abort to first renamed group for every abort kind, with and without a group in stage R
+latency:
+	tclsh scripts/abort_latency.tcl -work $(BUILD_DIR)/latency $(RTL)
+
+# renaming held one, two and thirty more cycles after a restore
+test-latency:
+	rm -f $(BUILD_DIR)/latency_bad.log
+	for stages in 1 2 30; do \
+	  tclsh tests/cases/latency/late_restore.tcl $$stages $(BUILD_DIR)/latency_bad_$$stages || exit 1; \
+	  tclsh scripts/abort_latency.tcl -work $(BUILD_DIR)/latency_bad_$$stages \
+	    $(patsubst rtl/abort_sequencer.sv,$(BUILD_DIR)/latency_bad_$$stages/abort_sequencer.sv,$(RTL)) \
+	    > $(BUILD_DIR)/latency_bad_$$stages.log; status=$$?; cat $(BUILD_DIR)/latency_bad_$$stages.log; \
+	  cat $(BUILD_DIR)/latency_bad_$$stages.log >> $(BUILD_DIR)/latency_bad.log; test $$status -eq 1 || exit 1; \
+	done
+	while read -r line; do grep -qF -- "$$line" $(BUILD_DIR)/latency_bad.log || \
+	  { echo "missing: $$line"; exit 1; }; done < tests/cases/latency/expected.txt
+
 # sign-off command
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_DIR)/bench
@@ -246,21 +264,36 @@ early: $(BUILD_DIR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/4_place.odb
 
 # the landing test: the function checks, the flow through placement and the own checks
-CI_STEPS := platform function xprop test-xprop test-exclusion test-slvt place check-exclusion test-sdc test-place-stops early check-floorplan test-floorplan check-slvt \
+# The function checks run beside the flow, and the checks of the placed
+# database side by side once it is written. Each step logs to build/ci.
+CI_FUNCTION_STEPS := function xprop test-xprop latency test-latency test-exclusion test-slvt
+CI_FLOW_STEPS := platform place
+CI_PLACED_STEPS := check-exclusion test-sdc test-place-stops early check-floorplan test-floorplan check-slvt \
 	check-clocked test-clocked
+CI_DIR := $(REPO)/build/ci
 
 ci:
-	@pass=0; fail=0; for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); result=passed; \
-	  else fail=$$((fail + 1)); result=FAILED; fi; \
-	  echo "ci step $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); \
+	step() { start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$1 > $(CI_DIR)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  echo "ci step $$1 $$result in $$(( $$(date +%s) - start )) s" | tee $(CI_DIR)/$$1.result; }; \
+	( for name in $(CI_FUNCTION_STEPS); do step $$name; done ) & \
+	( for name in $(CI_FLOW_STEPS); do step $$name; done; \
+	  if grep -q passed $(CI_DIR)/place.result; then \
+	    for name in $(CI_PLACED_STEPS); do step $$name & done; wait; \
+	  fi ) & \
+	wait; \
+	pass=0; fail=0; \
+	for name in $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_PLACED_STEPS); do \
+	  if grep -qs passed $(CI_DIR)/$$name.result; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "ci step $$name failed or did not run, last lines of its log:"; \
+	    tail -20 $(CI_DIR)/$$name.log 2>/dev/null; fi; \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 # The sign-off run: the flow to GDS, the command with its record, and the own
 # checks on the final database. Every step runs, and the run fails if any did.
-SIGNOFF_STEPS := final signoff-run check-exclusion check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
+SIGNOFF_STEPS := final signoff-run latency check-exclusion check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
 	test-scan-order xprop xprop-final test-xprop test-xprop-final views test-views
 
 signoff-run: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds

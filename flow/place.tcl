@@ -13,8 +13,13 @@ read_flow_sdc
 buffer_ports -inputs -outputs
 
 # global placement
+# Routability mode is left off. Its estimate (RUDY) put a fifth of the bins
+# over capacity, spread over both legs rather than at the notch corner, and its ten
+# rounds inflated 0.29% of the cell area without getting below 1.1. The global
+# router finds no overflow on either placement (40% of the derated tracks used),
+# and the rounds added 720 of the 1,155 placement iterations.
 set place_density 0.62
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
