@@ -16,7 +16,7 @@ SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/common.tcl
 
 .PHONY: all platform synth floorplan pdn place cts grt route eco final check-exclusion test-exclusion check-floorplan test-floorplan \
-	check-slvt test-slvt check-clocked test-clocked test-place-stops views test-views scan-sim test-scan-sim test-scan-order xprop xprop-final test-xprop test-xprop-final latency test-latency test-sdc bench signoff signoff-run signoff-steps function early ci clean FORCE
+	check-slvt test-slvt check-clocked test-clocked test-place-stops views test-views scan-sim test-scan-sim test-scan-order xprop xprop-final test-xprop test-xprop-final latency test-latency clock-report test-sdc bench signoff signoff-run signoff-steps function early ci clean FORCE
 
 all: place
 
@@ -194,6 +194,11 @@ check-slvt: $(CHECK_ODB)
 test-slvt:
 	tclsh scripts/slvt_share.tcl tests/cases/slvt_share/mostly_slvt.v; test $$? -eq 1
 
+# clock insertion delay and spread by branch on the final database, from the views' extraction
+clock-report: $(BUILD_DIR)/7_final.odb $(VIEWS_DIR)/$(TOP).spef
+	CLOCK_ODB=$(BUILD_DIR)/7_final.odb CLOCK_SPEF=$(VIEWS_DIR)/$(TOP).spef $(OPENROAD) scripts/clock_report.tcl \
+	  > $(BUILD_DIR)/clock_report.log 2>&1; status=$$?; grep -E "^(clock|Error)" $(BUILD_DIR)/clock_report.log; exit $$status
+
 # scan shift through every chain, and no unknown control output after reset
 SCAN_NETLIST ?= $(BUILD_DIR)/7_final.v
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
@@ -294,7 +299,7 @@ ci:
 # The sign-off run: the flow to GDS, the command with its record, and the own
 # checks on the final database. Every step runs, and the run fails if any did.
 SIGNOFF_STEPS := final signoff-run latency check-exclusion check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
-	test-scan-order xprop xprop-final test-xprop test-xprop-final views test-views
+	test-scan-order xprop xprop-final test-xprop test-xprop-final views test-views clock-report
 
 signoff-run: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 	signoff run signoff/$(TOP).toml --record -j $(THREADS)
