@@ -121,26 +121,36 @@ route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 
-# hand-off views: abstract, parasitics and netlists, then a timing model per corner
+# hand-off views: GDS, abstract, parasitics and netlists, then the constraints
+# of each mode and a timing model per mode and corner
 VIEWS_DIR := $(BUILD_DIR)/views
 LAYOUT_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .spef .v _pg.v)
-MODEL_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),_slow.lib _fast.lib)
+MODEL_VIEWS := $(foreach model,func_ss func_ff shift_ss shift_ff,$(VIEWS_DIR)/$(TOP)_$(model).lib)
+SDC_VIEWS := $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+VIEWS := $(VIEWS_DIR)/$(TOP).gds $(LAYOUT_VIEWS) $(MODEL_VIEWS) $(SDC_VIEWS)
 
 $(BUILD_DIR)/views.inputs: FORCE
-	$(call STAMP,flow/views.tcl $(COMMON) $(SDC))
+	$(call STAMP,flow/views.tcl flow/views_gds.py $(COMMON) $(SDC))
+
+$(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/7_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(LAYOUT_VIEWS) &: $(BUILD_DIR)/views.inputs $(BUILD_DIR)/7_final.odb
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_STEP=layout $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/layout.log 2>&1 || (tail -30 $(VIEWS_DIR)/layout.log; exit 1)
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef
-	VIEWS_STEP=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail -30 $(VIEWS_DIR)/$*.log; exit 1)
+	VIEWS_STEP=model VIEWS_MODEL=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail -30 $(VIEWS_DIR)/$*.log; exit 1)
 
-views: $(LAYOUT_VIEWS) $(MODEL_VIEWS)
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP).spef
+	VIEWS_STEP=sdc VIEWS_MODE=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || (tail -30 $(VIEWS_DIR)/sdc_$*.log; exit 1)
+
+views: $(VIEWS)
 	VIEWS_STEP=check $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/check.log 2>&1; status=$$?; \
 	  grep -E "^(FAIL|views)" $(VIEWS_DIR)/check.log; exit $$status
 
-test-views: $(LAYOUT_VIEWS) $(MODEL_VIEWS)
+test-views: $(VIEWS)
 	tclsh tests/cases/views/damage.tcl $(VIEWS_DIR) $(TOP) $(BUILD_DIR)/views_bad
 	VIEWS_CHECK_DIR=$(BUILD_DIR)/views_bad VIEWS_STEP=check $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_bad.log 2>&1; test $$? -ne 0
 	while read -r line; do grep -qF -- "$$line" $(BUILD_DIR)/views_bad.log || \

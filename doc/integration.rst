@@ -144,49 +144,106 @@ database.
 Hand-off views
 --------------
 
+``make views`` writes every view of the final database into
+build/flagfish_ckpt/views/ and then checks them. Times are in ps and
+capacitances in fF, the units of the kit's Liberty.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 10 26 10 54
 
    * - view
+     - file
+     - make target
      - content
    * - GDS
-     - The routed block with the kit's cells. The kit ships no layout for
+     - ``flagfish_ckpt.gds``
+     - ``final``, copied by ``views``
+     - The routed block with the kit's cells, top cell ``flagfish_ckpt``,
+       with a label on every pin. The kit ships no layout for
        ``fakeram7_64x28``, so its ten instances are references to an empty
        cell of that name, and the chip's merge must accept it.
    * - LEF
+     - ``flagfish_ckpt.lef``
+     - ``views``
      - Abstract of the bounding rectangle (232.20 x 117.18 um), since the
-       technology LEF has no overlap layer. Its obstructions cover the L
-       only, every layer from the implants to M9, so the notch stays free for
-       the scheduler and the dispatch pins on the notch edges are reached from
-       the notch. Signal pins are on M3 and M4, the supply pins on M9.
+       technology LEF has no overlap layer. Its obstructions cover the L only,
+       every layer from the implants to M9, so the notch stays free for the
+       scheduler and the dispatch pins on the notch edges are reached from the
+       notch. Signal pins are on M3 and M4, the supply pins on M9.
    * - Liberty
-     - Timing model of the ``func`` mode at SS and at FF, each corner written
-       in its own session, so that no corner takes another's clock-to-output.
-       The models are written without the port drive of the block's own
-       constraints, because the parent times the drive of its own nets. They
-       carry no derate, so the parent applies its own OCV. Paths through the
-       snapshot macros rest on their typical-only view, so those figures are
-       estimates. There is no ``shift`` model, and ``scan_en`` and the 17
-       unread command bits have no arc.
+     - ``flagfish_ckpt_func_ss.lib``, ``flagfish_ckpt_func_ff.lib``,
+       ``flagfish_ckpt_shift_ss.lib``, ``flagfish_ckpt_shift_ff.lib``
+     - ``views``
+     - Timing model of each mode at SS and at FF.
    * - Netlist
+     - ``flagfish_ckpt.v``, ``flagfish_ckpt_pg.v``
+     - ``views``
      - Final Verilog with scan, clock tree, repair buffers and the ECO's
-       threshold swaps, with and without supply pins (the second leaves out
+       threshold swaps, without and with supply pins (the first leaves out
        fillers and taps). The snapshot macro is a black box. The project's
        model ``sim/fakeram7_64x28.sv`` serves simulation, since the kit ships
        an empty stub.
    * - SPEF
-     - Parasitics extracted from the final database with OpenRCX and the
-       platform's rules, ASAP7's one RC set for every corner.
+     - ``flagfish_ckpt.spef``
+     - ``views``
+     - Parasitics of the final database, extracted with OpenRCX and the
+       platform's rules, for SS, TT and FF alike.
    * - SDC
-     - The ``func`` and ``shift`` constraints above.
+     - ``flagfish_ckpt_func.sdc``, ``flagfish_ckpt_shift.sdc``
+     - ``views``
+     - Constraints of each mode as plain SDC.
 
-``make final`` writes the GDS, the DEF and the netlist from the final
-database, and ``make views`` writes the LEF, SPEF, netlists and timing models
-under build/flagfish_ckpt/views/ and checks that the abstract's pins equal the
-ports, that nothing is obstructed over the notch, and that both models read
-back with longer clock-to-output at SS than at FF. Cell count, area and slack
-are recorded with the runs, not here.
+Between the corners only the cells' Liberty differs. The ASAP7 extraction
+rules hold a single RC model, with no minimum or maximum set and no
+temperature term, so the parasitics at SS, TT and FF are the same and one SPEF
+is written, named without a corner. The snapshot macro has a typical view only,
+which every corner reads, so paths through it are estimates at every corner.
+
+The committed constraints take the port delays from a procedure of the
+sign-off command, which the chip's tools do not have. The hand-off SDC is therefore the
+mode's constraints as read on the final database with propagated clocks and
+written back by ``write_sdc``. It holds the clock, uncertainty, derates,
+driving cells, loads and case analysis, and each port delay of the budget
+table above as a number with ``-reference_pin`` naming the clock pin of the
+register nearest the mean clock arrival at SS and FF.
+
+Each timing model is written in a session of its own, because with several
+corners loaded the fast model took the slow clock-to-output. The models are
+written from constraints without driving cells, because a driving cell on
+``clk`` is counted into every arc of the model (31 ps more clock-to-output at
+SS), and the parent times the drive of its own nets. They carry no derate, so the parent applies its own OCV. In
+both modes the 17 unread command bits have no arc. The ``func`` models have no
+arc on ``scan_en``, which the mode holds at 0. The ``shift`` models add a setup
+and a hold arc on ``scan_en``, which reaches the clock gates' test enables, and
+are otherwise the same arcs, because the kit's scan flop checks D and SI
+whatever SE holds.
+
+The check of ``make views`` fails on any of the following:
+
+- An abstract pin that differs from its port in direction, use or box, a port
+  missing from the abstract, or an obstruction over the notch.
+- A GDS with more than one top cell or a top cell named other than the
+  abstract's macro, a pin of the abstract without a text label, a label that
+  names no pin, or a label that is not on a pin shape of its metal inside the
+  abstract's pin.
+- An SDC line that is not a plain SDC command or query, or that calls the
+  sign-off command's procedure.
+- In a fresh OpenSTA session of each mode, on the netlist without supplies,
+  the SPEF and the kit's SS Liberty, a constraint that matches nothing, an
+  error while reading, any finding of ``check_setup -verbose`` (unconstrained
+  endpoints, ports without delays, unclocked registers, loops), a loaded driver
+  without parasitics, or a line of output that the check does not recognize.
+- A model that does not read back with every port, a mode whose SS and FF
+  models carry different arcs, or an SS model whose clock-to-output or worst
+  setup is not longer than at FF.
+
+``make test-views`` plants faults in a copy of the views and requires the
+check to report each: a missing abstract pin, an obstruction over the notch,
+the SS model in place of the FF one, an SDC port that does not exist, a call
+of the sign-off procedure, a port without output delay, a renamed top cell, and a missing
+and an extra label. Cell count, area and slack are recorded
+with the runs, not here.
 
 Library set-up and the withdrawn macro
 --------------------------------------

@@ -60,7 +60,7 @@ Figures come from the third pass (RTL of commit a21052c, layout scripts of commi
 | every register clocked in both modes | 5,918 of 5,918 register clock pins in `func` and `shift` | `make check-clocked` on the final database |
 | scan shift through every chain | 8 of 8 chains shift on the final netlist with every register in its listed place (738 or 739 registers, 5,908 in all) | `make scan-sim` |
 | no unknown control output after reset (four-state) | RTL and final netlist pass, 6 of 6 runs each (seeds 1 to 3, idle inputs at x and at 0, resets in mid-traffic, retire offers held waiting while `ret_ready` is 0) | `make xprop`, `make xprop-final` |
-| hand-off views | LEF (cut back to the L), SPEF, netlists, a timing model each at SS and FF; own check passes | `make views` |
+| hand-off views | GDS, LEF (cut back to the L), SPEF, netlists, SDC of both modes, timing models of both modes at SS and FF; own check passes | `make views` |
 | about 48,000 cells (estimate) | 74,238 synthesized cells at `PIN_CONTEXTS` = 4, 1.55 times the estimate (open); 78,333 cells in the final database | `make synth`, runs/synthesis.rst |
 | bench coverage 90% lines and branches | 100% of lines (419) and branches (127) | full sign-off run |
 | mutants | 30 of 30 and 20 of 20 caught | full sign-off run |
@@ -78,7 +78,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | flow to GDS, `signoff run --record`, and the own checks on the final database; prints time and peak memory |
 | `make platform` | run-time copy of the ASAP7 platform without the withdrawn fakeram7_64x256, with a macro Liberty without placeholder energy |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each saves its database in build/flagfish_ckpt/; `grt` also splits scan enable nets that reach over 30 um; `eco` swaps cells on the routed database to their SLVT twins by extracted timing; `final` also streams the GDS |
-| `make views` | hand-off views in build/flagfish_ckpt/views/: abstract LEF, SPEF, netlists with and without supplies, a timing model at SS and one at FF |
+| `make views` | hand-off views in build/flagfish_ckpt/views/ (GDS, abstract LEF, SPEF, netlists with and without supplies, SDC and timing models at SS and FF of each mode) and their check |
 | `make bench`, `function` | `signoff run --only lock,design,bench`, and the same with coverage and mutants |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-exclusion`, `check-floorplan`, `check-slvt`, `check-clocked` | own checks on `CHECK_ODB` (placed database by default) |
