@@ -134,12 +134,15 @@ routed pass, built by ``make signoff`` from a clean checkout (runs/pass3_6ac5759
        and the macro hold buffers about 1,800, so the block is nearer 55,000
        cells than 46,000.
      - medium
-     - Planned unit sizes corrected to 54,500 in all. The first synthesis
-       gave 79,266 cells at six contexts and 74,245 at four, so
-       ``PIN_CONTEXTS`` is 4, the accepted value nearest 48,000. The block
-       remains about 1.55 times the planned size, with no padding and no
-       function cut.
-     - First synthesis, cell counts in ``runs/synthesis.rst``.
+     - Planned unit sizes corrected to 54,500 in all before the RTL. The
+       first synthesis gave 79,266 cells at six contexts and 74,245 at four,
+       so ``PIN_CONTEXTS`` is 4, the accepted value nearest 48,000. The plan
+       now takes the synthesized size by unit, 74,600 in all, with the
+       causes (delay-oriented mapping, map-to-bitmap conversion, read ports,
+       younger-slot search). No padding and no function cut.
+     - First synthesis, cell counts by unit in ``runs/synthesis.rst``; the
+       own pending row ``planned_cells`` keeps the gap to the requirement's
+       estimate open.
    * - R13
      - The same abort reads 2, 3 or 4 cycles under three readings of the
        requirement.
@@ -148,6 +151,9 @@ routed pass, built by ``make signoff`` from a clean checkout (runs/pass3_6ac5759
        edge that loads the first renamed group into the dispatch register. It
        is 3 cycles against the bound of 4.
      - ``test=workload``, ``FIGURE abort_latency_cycles`` reports 3.
+       ``make latency``: 3 cycles for each abort kind, with and without a
+       group in stage R, and ``make test-latency`` sees 4, 5 and no rename
+       fail.
    * - R14
      - The locked cell limit of 96,000 is twice the planned size and lets
        144,000 synthesized cells pass.

@@ -13,12 +13,25 @@ Outline and pins
 ----------------
 
 The die is a true six-vertex polygon, a rectangle of about 2:1 less its
-north-east quarter, written by ``flow/floorplan.tcl``. Its size follows from
-the synthesized area, cells and macros, at 46% utilization of the free area
-(the core area of the L). The outline was fixed at RTL freeze (commit
-a21052c, ``PIN_CONTEXTS`` 4): 232.20 x 117.18 um less a 115.02 x 57.51 um
-notch, 20,594.4 um2 of die and 19,844.4 um2 of free area. The planned
-210 x 105 um outline was too small for the synthesized area.
+north-east quarter. The outline was fixed at RTL freeze (commit a21052c,
+``PIN_CONTEXTS`` 4), sized so that the synthesized cells and macros fill 46%
+of the free area (the core area of the L), and ``flow/floorplan.tcl`` takes it
+as a fixed input. The floorplan check fails on any other die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - die, bounding box
+     - 232.20 x 117.18 um (27,209 um2), origin at the south-west corner
+   * - notch, north-east corner
+     - 115.02 x 57.51 um, inner corner at (117.18, 59.67) um
+   * - die area of the L
+     - 20,594.4 um2
+   * - core
+     - the L set in by 1.08 um on every side, 19,844.4 um2
 
 Pins are placed one at a time on track-snapped positions along their edges,
 in index order.
@@ -133,13 +146,16 @@ and lost.
 Scan
 ----
 
-The block has full scan in eight chains of about 816 ``SDFHx*`` registers each
-(commit 6c301d6), stitched by location after global placement. ``scan_en``
-also drives the test enable of every clock gate. Each ``scan_in`` and
-``scan_out`` bit passes through a ``BUFx2_ASAP7_75t_R`` port buffer next to
-its end of the chain. The kit's scan flop has only an inverted output, so a
-chain inverts at each stage. Chain lengths and order are taken from the final
-database.
+The block has full scan in eight chains of 738 or 739 ``SDFHx*`` registers,
+5,908 in all. The chains are stitched by location after global placement and
+again by clock leaf after the clock tree, so that neighbours share a leaf
+buffer wherever they can. ``scan_en`` also drives the test enable of every
+clock gate. Each ``scan_in`` and ``scan_out`` bit passes through a
+``BUFx2_ASAP7_75t_R`` port buffer next to its end of the chain. The kit's scan
+flop has only an inverted output, so a chain inverts at each stage. The order
+of every chain is written by the flow to build/flagfish_ckpt/scan_chains.txt,
+and ``make scan-sim`` shifts through each chain of the final netlist in that
+order. Shift runs at 100 MHz with ``scan_en`` at 1 and ``rst_n`` held at 1.
 
 Hand-off views
 --------------
