@@ -56,11 +56,18 @@ $(BUILD_DIR)/pdn.inputs: FORCE
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.inputs $(BUILD_DIR)/2_floorplan.odb
 	$(OPENROAD) flow/pdn.tcl > $(BUILD_DIR)/3_pdn.log 2>&1 || (tail -30 $(BUILD_DIR)/3_pdn.log; exit 1)
 
+# PLACE_MODE=quick (CI) places without the placer's timing-driven mode; its
+# script then joins the stamp, so that a later timing-driven run places again
+PLACE_MODE ?= timing
+PLACE_SCRIPT_timing := flow/place.tcl
+PLACE_SCRIPT_quick := flow/place_quick.tcl
+PLACE_SCRIPT := $(or $(PLACE_SCRIPT_$(PLACE_MODE)),$(error PLACE_MODE is $(PLACE_MODE), expected timing or quick))
+
 $(BUILD_DIR)/place.inputs: FORCE
-	$(call STAMP,flow/place.tcl flow/place_stops.tcl $(wildcard flow/scan_*.tcl) $(COMMON) $(SDC))
+	$(call STAMP,flow/place.tcl flow/place_stops.tcl $(wildcard flow/scan_*.tcl) $(COMMON) $(SDC) $(filter-out flow/place.tcl,$(PLACE_SCRIPT)))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.inputs $(BUILD_DIR)/3_pdn.odb
-	$(OPENROAD) flow/place.tcl > $(BUILD_DIR)/4_place.log 2>&1 || (tail -30 $(BUILD_DIR)/4_place.log; exit 1)
+	$(OPENROAD) $(PLACE_SCRIPT) > $(BUILD_DIR)/4_place.log 2>&1 || (tail -30 $(BUILD_DIR)/4_place.log; exit 1)
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -281,6 +288,8 @@ early: $(BUILD_DIR)/4_place.odb
 # the landing test: the function checks, the flow through placement and the own checks
 # The function checks run beside the flow, and the checks of the placed
 # database side by side once it is written. Each step logs to build/ci.
+# CI places without the timing-driven mode (PLACE_MODE=quick), which none of
+# its checks needs.
 CI_FUNCTION_STEPS := function xprop test-xprop latency test-latency test-exclusion test-slvt
 CI_FLOW_STEPS := platform place
 CI_PLACED_STEPS := check-exclusion test-sdc test-place-stops early check-floorplan test-floorplan check-slvt \
@@ -290,7 +299,7 @@ CI_DIR := $(REPO)/build/ci
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); \
 	step() { start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$1 > $(CI_DIR)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  if $(MAKE) --no-print-directory PLACE_MODE=quick $$1 > $(CI_DIR)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  echo "ci step $$1 $$result in $$(( $$(date +%s) - start )) s" | tee $(CI_DIR)/$$1.result; }; \
 	( for name in $(CI_FUNCTION_STEPS); do step $$name; done ) & \
 	( for name in $(CI_FLOW_STEPS); do step $$name; done; \
