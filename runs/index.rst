@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below rebuilds from the commit named, with ``make`` at 8 threads unless its
-record says otherwise. Placement slack is at the slow corner (SS) with ideal clocks, 5%
+record says otherwise (the fourth pass, commit f3f3adc, ran at 10). Placement slack is at the slow corner (SS) with ideal clocks, 5%
 derates and 33 ps of setup uncertainty. Later stages give setup at SS and hold at FF with
 propagated clocks, from the flow's estimates or, where named, from ``signoff``.
 
@@ -79,6 +79,16 @@ propagated clocks, from the flow's estimates or, where named, from ``signoff``.
      - 78,333
      - 20,594
      - pass3_6ac5759.rst
+   * - f3f3adc
+     - sign-off, one ``make signoff`` from a clean checkout beside the main one (lock compared)
+     - +12.8 (signoff, func SS)
+     - 0
+     - +7.9 ps at FF (signoff)
+     - 0 (global route)
+     - 0
+     - 77,039
+     - 20,594
+     - pass4_f3f3adc.rst
 
 The die area of the first two rows is the free area of the L that utilization counts
 against; from commit a21052c on it is the area of the L outline (20,594.4 um2, with
