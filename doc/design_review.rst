@@ -8,8 +8,9 @@ for none, and the run that covers it. Runs named ``test=...`` are testbench
 runs (``test=random`` with seeds 1 to 3). A run may chain several tests,
 each from its own reset, because the bench is limited to twelve runs. Every one of them also checks in
 every cycle that each of the 256 tags is exactly once mapped, in flight, held,
-draining or free. R10, R11 and R16 rest on the full sign-off run of the third
-routed pass, built by ``make signoff`` from a clean checkout (runs/pass3_6ac5759.rst).
+draining or free. R10, R11 and R16 rest on the sign-off run of the fourth
+routed pass, one ``make signoff`` of commit f3f3adc from a clean checkout
+(runs/pass4_f3f3adc.rst).
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +118,8 @@ routed pass, built by ``make signoff`` from a clean checkout (runs/pass3_6ac5759
      - high
      - The flow leaves ``scan_en`` free, and the sign-off modes set it by
        case analysis.
-     - Sign-off run of the third routed pass: ``shift`` hold +3.0 ps at FF
-       and +24.0 ps at SS. The flow's SDC leaves ``scan_en`` free.
+     - Sign-off run of the fourth routed pass: ``shift`` hold +7.9 ps at FF
+       and +24.3 ps at SS. The flow's SDC leaves ``scan_en`` free.
    * - R11
      - Static IR adds the macro view's own 1.345 pJ per clock edge and its
        leakage, about 2.55 mW per macro, to the specification's 0.5 mW. Ten
@@ -126,9 +127,9 @@ routed pass, built by ``make signoff`` from a clean checkout (runs/pass3_6ac5759
      - medium
      - The 0.5 mW is each macro's whole power. Power analysis reads a copy
        of the macro's Liberty with zero internal and leakage power.
-     - Sign-off run of the third routed pass, with the run-time macro
-       Liberty without placeholder energy: 20.3 mW at TT, static drop 0.39%
-       on VDD and 0.38% on VSS.
+     - Sign-off run of the fourth routed pass, with the run-time macro
+       Liberty without placeholder energy: 20.25 mW at TT, static drop
+       0.514% (3.60 mV) on VDD and 0.384% (2.69 mV) on VSS.
    * - R12
      - The map-to-bitmap conversion at a begin alone is about 12,000 cells
        and the macro hold buffers about 1,800, so the block is nearer 55,000

@@ -131,6 +131,109 @@ neighbouring blocks. The timing views are written from constraints without a
 driving cell on ``clk``, so that the chip's clock driver is counted once, at
 the top.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-report`` reads the final database with the views' SPEF, both
+corners loaded, and gives the clock arrival at every register and macro clock
+pin from the ``clk`` port, by branch: the free tree, each clock gate's branch,
+and the macros. With both corners loaded the late arrival is that of SS and the
+early arrival that of FF. On the signed-off database (``make signoff`` of
+commit f3f3adc):
+
+.. list-table:: Clock arrival from the ``clk`` port (``make clock-report``, final database)
+   :header-rows: 1
+   :widths: 40 10 25 25
+
+   * - branch
+     - pins
+     - SS: insertion, spread
+     - FF: insertion, spread
+   * - ``u_abort_sequencer`` gate
+     - 68
+     - 286.4 to 294.5 ps, 8.0 ps
+     - 141.7 to 148.6 ps, 6.9 ps
+   * - ``u_free_list.g_bank[0]`` gate
+     - 224
+     - 285.5 to 288.4 ps, 2.9 ps
+     - 138.6 to 141.2 ps, 2.6 ps
+   * - ``u_free_list.g_bank[1]`` gate
+     - 224
+     - 281.9 to 284.5 ps, 2.5 ps
+     - 138.8 to 140.6 ps, 1.7 ps
+   * - ``u_free_list.g_bank[2]`` gate
+     - 224
+     - 289.7 to 292.1 ps, 2.4 ps
+     - 141.4 to 143.3 ps, 1.9 ps
+   * - ``u_free_list.g_bank[3]`` gate
+     - 224
+     - 283.6 to 285.7 ps, 2.2 ps
+     - 137.6 to 139.4 ps, 1.8 ps
+   * - ``u_free_list.g_bank[4]`` gate
+     - 224
+     - 281.0 to 285.8 ps, 4.8 ps
+     - 137.9 to 141.7 ps, 3.8 ps
+   * - ``u_free_list.g_bank[5]`` gate
+     - 224
+     - 283.6 to 289.0 ps, 5.5 ps
+     - 140.1 to 144.2 ps, 4.1 ps
+   * - ``u_free_list.g_bank[6]`` gate
+     - 224
+     - 285.5 to 287.8 ps, 2.3 ps
+     - 138.2 to 140.3 ps, 2.1 ps
+   * - ``u_free_list.g_bank[7]`` gate
+     - 224
+     - 292.3 to 295.4 ps, 3.1 ps
+     - 143.0 to 145.4 ps, 2.5 ps
+   * - ``u_pin_tracker.g_context[0]`` gate
+     - 256
+     - 291.2 to 306.0 ps, 14.8 ps
+     - 143.5 to 152.5 ps, 9.0 ps
+   * - ``u_pin_tracker.g_context[1]`` gate
+     - 256
+     - 293.5 to 304.2 ps, 10.8 ps
+     - 144.4 to 150.9 ps, 6.6 ps
+   * - ``u_pin_tracker.g_context[2]`` gate
+     - 256
+     - 288.7 to 301.7 ps, 13.0 ps
+     - 142.1 to 149.6 ps, 7.5 ps
+   * - ``u_pin_tracker.g_context[3]`` gate
+     - 256
+     - 290.9 to 302.3 ps, 11.5 ps
+     - 143.1 to 150.2 ps, 7.1 ps
+   * - ``u_pin_tracker.u_held_gate`` gate
+     - 256
+     - 299.3 to 303.1 ps, 3.9 ps
+     - 146.5 to 149.4 ps, 2.9 ps
+   * - ``u_retire_unit`` gate
+     - 248
+     - 284.9 to 298.9 ps, 14.0 ps
+     - 139.4 to 147.9 ps, 8.5 ps
+   * - ``u_snapshot_store.u_east_gate`` gate
+     - 132
+     - 288.5 to 297.0 ps, 8.5 ps
+     - 140.9 to 146.5 ps, 5.6 ps
+   * - ``u_snapshot_store.u_west_gate`` gate
+     - 132
+     - 290.3 to 300.8 ps, 10.5 ps
+     - 142.9 to 151.4 ps, 8.5 ps
+   * - free tree (no clock gate)
+     - 2,256
+     - 285.7 to 325.3 ps, 39.6 ps
+     - 147.4 to 168.9 ps, 21.4 ps
+   * - snapshot macros
+     - 10
+     - 308.7 to 319.2 ps, 10.5 ps
+     - 158.6 to 166.5 ps, 7.9 ps
+
+The port registers, against whose mean arrival the port budgets count, are
+clocked 275.5 ps after ``clk`` at SS on average and lie within 22.0 ps of that
+mean (sign-off clock check; limit 55.6 ps). The timing models are written with
+propagated clocks, so their arcs already hold the insertion delay, and the
+chip's tree is balanced against the models rather than against this table.
+The spread within the block, the 39.6 ps of the free tree included, is timed
+with the block's own paths and signed off with them.
+
 Reset
 -----
 
@@ -261,6 +364,23 @@ of the sign-off procedure, a port without output delay, a renamed top cell, and 
 and an extra label. Cell count, area and slack are recorded
 with the runs, not here.
 
+On the signed-off database (``make signoff`` of commit f3f3adc) the check
+printed::
+
+   views: abstract 232.200 x 117.180 um, 503 pins, 503 ports
+   views: GDS top cell flagfish_ckpt, 503 pin labels
+   views: func SDC in OpenSTA at SS, setup WNS 12.8 ps, hold WNS 23.9 ps, 669 drivers without loads or parasitics
+   views: shift SDC in OpenSTA at SS, setup WNS 4450.5 ps, hold WNS 23.9 ps, 669 drivers without loads or parasitics
+   views: func_ss model, clock to output up to 562.2 ps at 220 outputs, setup up to 149.4 ps at 262 inputs
+   views: func_ff model, clock to output up to 368.4 ps at 220 outputs, setup up to 96.7 ps at 262 inputs
+   views: func models hold 746 arcs, shift models 748; only in shift: 2 (scan_en), only in func: 0 ()
+   views: abstract, GDS, constraints and models pass
+
+The 669 drivers without loads or parasitics are cell outputs that drive no
+load, which the check counts and allows; a loaded driver without parasitics
+fails it. ``make test-views`` saw every
+planted fault reported.
+
 Library set-up and the withdrawn macro
 --------------------------------------
 
@@ -282,6 +402,11 @@ checked the same way:
    tclsh scripts/check_exclusion.tcl build
    tclsh scripts/check_exclusion.tcl <chip build folder>
 
+In the signed-off run (``make signoff`` of commit f3f3adc) it read 65
+netlist, 27 LEF and 118 Liberty files under build/, before the views were
+written, and found no reference. Run again on the same folder once the views
+were written, it read 81, 29 and 126 and found none.
+
 Power
 -----
 
@@ -299,6 +424,12 @@ the chip's grid up to those pins is the chip's share and adds to it.
 Each snapshot macro counts 0.5 mW, with all ten reading in the same cycle,
 which is 5 mW for the block's macros in all. The macro view's own placeholder
 energy is left out of the block's power figures.
+
+The signed-off run (``make signoff`` of commit f3f3adc) gives 20.25 mW at TT for
+the sign-off workload, and a static drop of 0.514% (3.60 mV) on VDD and 0.384% (2.69 mV) on VSS from
+the M9 pins. These are estimates: the power is read from a workload run without
+cell delays, and each macro is counted at the specification's 0.5 mW, since its
+view is typical-only and its placeholder energy is left out.
 
 Abort latency
 -------------
@@ -344,8 +475,37 @@ one line per case and exits non-zero if any case fails.
      - 3
      - 3
 
-In every case the probe is accepted at E+1. ``make test-latency`` runs the
+In the signed-off run (``make signoff`` of commit f3f3adc) ``make latency``
+printed ``PASS latency: 8 of 8 cases within the architecture's 3 cycles
+(bound 4), worst 3``, and the sign-off bench's workload run gave 3 cycles: the
+latency is unchanged from the architecture. In every case the probe is accepted at E+1. ``make test-latency`` runs the
 bench on copies of the RTL in which renaming waits 1, 2 or 30 more cycles
 after each restore (``tests/cases/latency/late_restore.tcl``), and each must
 fail: over the architecture's 3 cycles, over the bound of 4, and with no group
 renamed.
+
+What is not signed off
+----------------------
+
+The sign-off command passed every check on the final database. The following
+rest on models, samples or the project's own estimates and are not signed off
+beyond what they state:
+
+- Paths into and out of the snapshot macros rest on the macro's typical-only
+  Liberty view at every corner, so their slack at SS and FF is an estimate.
+- Power and static IR are estimates (see Power), and the drop of the chip's
+  grid up to the block's M9 pins is not part of them.
+- DRC ran the kit's deck on the command's sample of 58 of the die's 288
+  windows. Markers in 14 rules that the kit's own cells also break were not
+  judged. The macros have no layout and count as their LEF pins in DRC and
+  LVS, and the GDS holds an empty cell for each.
+- LVS traced metal and vias to the cells' pins; the kit has no LVS deck.
+- The timing models carry no derate and no driving cell on ``clk``; the parent
+  applies its own OCV and clock drive. A model is an abstract of the block's
+  paths at one corner and does not replace flat timing of the chip.
+- The clock insertion delay and its spread are measured by the project's own
+  script, not by the sign-off command.
+- The cell count is 1.55 times the requirement's estimate of about 48,000
+  cells, with ``PIN_CONTEXTS`` at 4; the project keeps this open.
+- No layout-level ATPG or fault grading was run; scan is checked by shifting
+  every chain of the final netlist.

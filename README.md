@@ -7,64 +7,91 @@ transaction begins and runahead entries, with 64 checkpoint slots held in ten
 `fakeram7_64x28` macros. It is one flat block on ASAP7 at 900 MHz at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV.
 
-![routed layout](runs/route_6ac5759.png)
+![routed layout](runs/route_f3f3adc.png)
 
 The L-shaped outline leaves the north-east quarter to the scheduler's wakeup array. Decode
 enters on the west edge, dispatch leaves on both inner notch edges, retire, commands, reset
 and scan enter on the south edge. The five macros of each leg sit at its outer end.
 
-**Status: SIGNOFF PASS.** The third pass (RTL of commit a21052c, layout scripts of
-commit 6ac5759) was built by `make signoff` from a clean checkout, from synthesis to GDS,
-the sign-off run and the own checks, in 3 h 53 min with a peak of 25.8 GB (the clone
-was fast-forwarded from 17a4009 to 6ac5759 during placement, before the one changed
-script ran; runs/pass3_6ac5759.rst). The full
-`signoff run --record` on its final database, run from the main checkout at commit
-73f4d69, ends **SIGNOFF PASS** with 28 checks passed: setup and hold in both modes at
+**Status: SIGNOFF PASS.** One `make signoff THREADS=10` of commit f3f3adc, run in a
+clean clone placed beside the main checkout, built the block from synthesis to GDS, ran
+`signoff run --record` with the locked limits compared, and ran every own check on the
+final database, in 2 h 26 min (8,766 s) with a peak of 26.8 GB (runs/pass4_f3f3adc.rst). The
+command ended **SIGNOFF PASS** with 28 checks passed: setup and hold in both modes at
 every corner, slew, capacitance, routing, DRC, LVS, gate-level simulation, logic
-equivalence, power and IR. The only pending row is the own cell-count estimate
-(`planned_cells`). Every own check passed on the same database. The sign-off step of
-that `make signoff` run itself ended SIGNOFF FAIL on one line only: the pending list
-still held the slew row of the second pass, which its checks no longer needed. A whole
-`make signoff` of commit 73f4d69, which removes the row, has not been run.
+equivalence, power, IR, and the locked goals including the frozen outline
+(`die_area_um2` 27,209). All 15 own checks passed on the final database (`signoff: 17
+passed, 0 failed`, counting the flow and the command). The one pending row is the
+project's own cell-count estimate (`planned_cells`), which is not one of the command's
+checks.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its RTL is that of the freeze (commit a21052c),
+and its layout scripts, constraints and checks are those of commit f3f3adc, whose
+`make signoff` run gives every figure below. The commits after it add CI's placement mode
+(`PLACE_MODE=quick`, which `make signoff` does not use: every stage script that it runs
+is unchanged), two study scripts under runs/studies/, documents and run records.
+
+- Signed off: the block at 900 MHz at SS in both modes, hold at every corner, the
+  electrical limits, routing, DRC on the command's sample, LVS, simulation, equivalence,
+  IR and power, the locked goals, and the own checks (floorplan and scan targets, SLVT
+  share, clocked registers, scan shift, four-state reset, exclusion of the withdrawn
+  macro, hand-off views, abort latency).
+- `signoff run --release` on the signed-off database, from the sign-off clone: **SIGNOFF
+  PASS** with 29 checks passed and runs/signoff.csv compared item by item (18 of 18), in
+  26 minutes at 5 jobs.
+- Hand-off: `make views` writes the GDS, the abstract LEF, the netlists with and without
+  supplies, the SPEF, the SDC of `func` and `shift`, and timing models of both modes at SS
+  and FF (doc/integration.rst).
+- Open: see Open items below.
 
 ## RTL freeze
 
 The RTL is frozen at commit a21052c. Later RTL changes need a reason from a report, a
-review finding or a failing test. The outline was fixed with it, from the synthesized area
-at 46% utilization of the free area: 232.20 x 117.18 um less a 115.02 x 57.51 um notch,
-a die area of 20,594.4 um2 and a free area of 19,844.4 um2 (45.96% used at floorplan).
+review finding or a failing test. The outline was frozen with it: 232.20 x 117.18 um less
+a 115.02 x 57.51 um notch, a die area of 20,594.4 um2 and a free area of 19,844.4 um2. It
+was sized from the synthesized area at 46% utilization of the free area (45.96% at
+floorplan), and `flow/floorplan.tcl` now takes it as a fixed input, so that no later
+netlist change moves it; `make check-floorplan` fails on any other die.
 
 ## Targets and results
 
-Figures come from the third pass (RTL of commit a21052c, layout scripts of commit
-6ac5759, built by `make signoff` from a clean checkout) and the full `signoff run
---record` on its final database from commit 73f4d69, unless the row names another run
-(runs/pass3_6ac5759.rst, runs/signoff.csv).
+Figures come from the `make signoff` run of commit f3f3adc (runs/pass4_f3f3adc.rst,
+runs/signoff.csv), unless the row names another run.
 
 | target (specification) | result | run |
 |---|---|---|
 | 6 micro-ops a cycle | 6.0 | sign-off bench, test=workload |
 | 1 checkpoint a cycle | 1.0 | same |
-| abort to first renamed group at most 4 cycles | 3 cycles in the workload; 3 cycles for each of the four abort kinds, with and without a group in stage R at the abort (8 of 8 cases) | same; `make latency` |
-| 900 MHz at SS, no negative slack | `func` SS: +11.5 ps (TNS 0), TT: +245.0 ps, FF: +307.4 ps; `shift` SS: +4,432.1 ps, TT: +4,544.6 ps, FF: +4,605.2 ps; paths through the macros rest on their typical-only view and are estimates | full sign-off run |
-| hold at SS and FF | `func` and `shift`: +24.0 ps at SS, +14.0 ps at TT, +3.0 ps at FF | same |
-| slew at most 320 ps (Liberty) | no pin over; worst 309.2 ps at SS, 290.3 ps at TT, 288.7 ps at FF; the five long scan enable nets are split at global route | same |
-| clock-pin slew at most 60 ps at TT | passed (sign-off clock check) | same |
-| utilization 46% of the free area of the L | 45.96% at floorplan; 51.04% on the final database (cells, taps, macros, no fill) | `make check-floorplan` |
-| SLVT at most 25% of cells | 533 of 78,333 cells, 0.68% (315 swapped by the ECO) | `make check-slvt` on the final database |
-| static IR within 3% per rail | VDD 0.39% (2.73 mV), VSS 0.38% (2.64 mV), at 20.3 mW at TT with 0.5 mW a macro | full sign-off run |
-| routing on M1 to M7, clean | global route without overflow; detailed route clean after seven passes (0 violations, 653,138 um, 979,659 vias); routing check passed | runs/pass3_6ac5759.rst, full sign-off run |
-| DRC and LVS | DRC passed (kit deck on the command's sample of 58 of 288 windows, macros as LEF pins); LVS passed (metal and vias traced to the cells' pins, ASAP7 has no LVS deck) | full sign-off run |
-| gate-level simulation | every bench run on the synthesized and the final netlist from three random starts and from all ones | full sign-off run |
-| withdrawn fakeram7_64x256 absent from every netlist, LEF and Liberty | no reference in 281 netlist, 34 LEF and 158 Liberty files under build/, views included | `make check-exclusion` |
+| abort to first renamed group at most 4 cycles, unchanged from the architecture's 3 | 3 cycles in the workload; 3 cycles for each of the four abort kinds, with and without a group in stage R at the abort (8 of 8 cases) | same; `make latency` |
+| 900 MHz at SS, no negative slack | `func` SS: +12.8 ps (TNS 0), TT: +243.9 ps, FF: +332.1 ps; `shift` SS: +4,451.3 ps, TT: +4,584.9 ps, FF: +4,649.8 ps; paths through the macros rest on their typical-only view and are estimates | sign-off run |
+| hold at SS and FF | `func` and `shift`: +24.3 ps at SS, +16.1 ps at TT, +7.9 ps at FF | same |
+| slew at most 320 ps (Liberty) | no pin over; worst 308.4 ps at SS, 288.1 ps at TT, 297.6 ps at FF; the long scan enable nets are split at global route | same |
+| clock-pin slew at most 60 ps at TT | 26.3 ps at TT, no pin over (sign-off clock check) | same |
+| utilization 46% of the free area of the L | 45.96% at floorplan; 50.56% on the final database (cells, taps, macros, no fill) | `make check-floorplan` |
+| SLVT at most 25% of cells | 562 of 77,039 cells, 0.73% (107 swapped by the ECO) | `make check-slvt` on the final database |
+| static IR within 3% per rail | VDD 0.514% (3.60 mV), VSS 0.384% (2.69 mV), at 20.25 mW at TT with 0.5 mW a macro (estimates) | sign-off run |
+| routing on M1 to M7, clean | global route without overflow (41.16% of the derated tracks); detailed route clean after eight passes (655,207 um, 970,057 vias); routing check passed | runs/pass4_f3f3adc.rst, sign-off run |
+| DRC and LVS | DRC passed (kit deck on the command's sample of 58 of 288 windows, macros as LEF pins); LVS passed (metal and vias traced to the cells' pins, ASAP7 has no LVS deck) | sign-off run |
+| gate-level simulation | every bench run on the synthesized and the final netlist from three random starts and from all ones | sign-off run |
+| withdrawn fakeram7_64x256 absent from every netlist, LEF and Liberty | no reference in 65 netlist, 27 LEF and 118 Liberty files under build/ in the sign-off run, and in 81, 29 and 126 files once the views were written | `make check-exclusion` |
 | every register clocked in both modes | 5,918 of 5,918 register clock pins in `func` and `shift` | `make check-clocked` on the final database |
 | scan shift through every chain | 8 of 8 chains shift on the final netlist with every register in its listed place (738 or 739 registers, 5,908 in all) | `make scan-sim` |
 | no unknown control output after reset (four-state) | RTL and final netlist pass, 6 of 6 runs each (seeds 1 to 3, idle inputs at x and at 0, resets in mid-traffic, retire offers held waiting while `ret_ready` is 0) | `make xprop`, `make xprop-final` |
-| hand-off views | GDS, LEF (cut back to the L), SPEF, netlists, SDC of both modes, timing models of both modes at SS and FF; own check passes | `make views` |
-| about 48,000 cells (estimate) | 74,238 synthesized cells at `PIN_CONTEXTS` = 4, 1.55 times the estimate (open); 78,333 cells in the final database | `make synth`, runs/synthesis.rst |
-| bench coverage 90% lines and branches | 100% of lines (419) and branches (127) | full sign-off run |
-| mutants | 30 of 30 and 20 of 20 caught | full sign-off run |
-| die area at freeze | 20,594.4 um2 (L outline); the command's `die_area_um2` figure is the bounding box, 27,209 um2 | `make floorplan` |
+| hand-off views | GDS, LEF (cut back to the L), SPEF, netlists, SDC of both modes, timing models of both modes at SS and FF; own check passes, and reports each of its nine planted faults (12 expected lines) | `make views`, `make test-views` |
+| clock tree | insertion at SS 281.0 to 325.3 ps at the registers and 308.7 to 319.2 ps at the macros; spread within each gated branch 2.2 to 14.8 ps, over the free tree 39.6 ps; port registers within 22.0 ps of their mean (limit 55.6 ps, sign-off clock check) | `make clock-report` |
+| about 48,000 cells (estimate) | 74,238 synthesized cells with the ten macros at `PIN_CONTEXTS` = 4 (the command's `synth_cells` counts 74,228 without them), 1.55 times the estimate (open, see below); 77,039 cells in the final database | `make synth`, runs/synthesis.rst |
+| bench coverage 90% lines and branches | 100% of lines (419) and branches (127) | sign-off run |
+| mutants | 30 of 30 and 20 of 20 caught | sign-off run |
+| outline frozen at RTL freeze | die area of the L 20,594.4 um2; the command's `die_area_um2` figure is the bounding box, 27,209 um2, within the locked goal of 27,209 to 27,210 | `make floorplan`, sign-off run |
+
+The synthesized count is 1.55 times the requirement's estimate of about 48,000 cells, with
+`PIN_CONTEXTS` at 4, the accepted value nearest the estimate. Delay-oriented mapping adds
+about 30%, and the map-to-bitmap conversion, the read ports and the younger-slot search
+came out over their first estimates. The specification's plan now gives the synthesized
+size by unit, 74,600 cells in all (runs/synthesis.rst); the design was neither padded nor
+cut to meet the estimate.
 
 ## Building and testing
 
@@ -74,25 +101,30 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test (what CI runs): function checks, flow through placement, own checks |
+| `make ci` | the landing test (what CI runs): function checks, flow through placement (without the timing-driven mode), own checks on the placed database |
 | `make signoff` | flow to GDS, `signoff run --record`, and the own checks on the final database; prints time and peak memory |
 | `make platform` | run-time copy of the ASAP7 platform without the withdrawn fakeram7_64x256, with a macro Liberty without placeholder energy |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each saves its database in build/flagfish_ckpt/; `grt` also splits scan enable nets that reach over 30 um; `eco` swaps cells on the routed database to their SLVT twins by extracted timing; `final` also streams the GDS |
 | `make views` | hand-off views in build/flagfish_ckpt/views/ (GDS, abstract LEF, SPEF, netlists with and without supplies, SDC and timing models at SS and FF of each mode) and their check |
 | `make bench`, `function` | `signoff run --only lock,design,bench`, and the same with coverage and mutants |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-exclusion`, `check-floorplan`, `check-slvt`, `check-clocked` | own checks on `CHECK_ODB` (placed database by default) |
+| `make check-exclusion`, `check-floorplan`, `check-slvt`, `check-clocked` | own checks on `CHECK_ODB` (placed database by default); `check-exclusion` reads every netlist, LEF and Liberty file under build/ for the withdrawn `fakeram7_64x256`, which `flow/setup_platform.tcl` leaves out of the run-time platform copy |
 | `make test-place-stops` | the placement stage's stops on planted unconstrained and untimed ports, five illegal macros and a disconnected supply pin |
+| `make clock-report` | clock insertion delay and spread at SS and FF by branch (free tree, each clock gate, macros) on the final database, from the views' extraction |
 | `make latency` | abort-to-rename latency of every abort kind, with and without a group in stage R at the abort, on the RTL |
 | `make scan-sim`, `xprop`, `xprop-final` | scan shift through every chain on the final netlist, with each register's place checked, and the four-state reset simulation with random traffic on the RTL and the final netlist |
 | `make test-*` | each own check seen failing on a planted bad input from tests/cases/ |
 
 Stages run again when the content of their inputs changes, not their dates. `build/`
-may be a link to a folder outside the checkout. `.ci/run` (`make ci` at 8 threads)
-passed 16 of 16 steps on a fresh clone of commit b3ccfa6 in 47 minutes, against the aim
-of 20 minutes; synthesis and placement are 36 minutes of it. `make signoff THREADS=8` took 3 h 53 min with a peak of
-25.8 GB (detailed route) on a fresh clone of the third pass, while the machine also ran
-other work; detailed routing alone takes 2 hours.
+may be a link to a folder outside the checkout. `make ci` runs its function, flow and
+placed-database checks in three lanes side by side, and places without the placer's
+timing-driven mode (`PLACE_MODE=quick`, flow/place_quick.tcl), which none of its checks
+needs; `make signoff` and `make place` run the timing-driven stage. `.ci/run` (`make ci`
+at 8 threads) passed 18 of 18 steps on a fresh clone of commit 97cb430 in 683 s
+(11.4 minutes), against the specification's aim of 20 minutes, while the machine also ran
+the sign-off build's clock tree stage. `make signoff THREADS=10`
+took 2 h 26 min (8,766 s) with a peak of 26.8 GB (detailed route) on a clean clone of commit
+f3f3adc; detailed routing alone took 62 minutes there, and about two hours beside other work.
 
 ## Layout of the repository
 
@@ -107,42 +139,46 @@ other work; detailed routing alone takes 2 hours.
 | tests/cases/ | planted bad inputs for the own checks |
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | specification, interface, design review, integration notes |
-| runs/ | run table, records, sign-off record |
+| runs/ | run table, records, sign-off record, layout pictures, study scripts (runs/studies/) |
 
 ## Open items
 
-The design is signed off (SIGNOFF PASS, third pass). What stays open or unchecked:
+The design is signed off (SIGNOFF PASS, `make signoff` of commit f3f3adc). What stays
+open or unchecked:
 
+- Size: 74,238 synthesized cells against the requirement's estimate of about 48,000, with
+  `PIN_CONTEXTS` at its lowest accepted value (row `planned_cells` in signoff/pending; the
+  cause is given under Targets and results).
+- CI places without the timing-driven mode, so a fault that shows only in that mode (its
+  repair buffers, their legality, the slack after placement) is first seen in
+  `make signoff`. With the timing-driven placement, `make ci` took 37.6 minutes on a
+  fresh clone of commit 0d2b287 (runs/pass4_f3f3adc.rst).
+- 1,945 hold buffers remain after the tree, against 3,247 in the third pass. By the chain
+  each serves: 655 on scan hops, mostly between clock leaves; 498 behind input ports,
+  whose registers are clocked after the mean arrival at the port registers, from which
+  the minimum input delay of 0 counts; 709 on other short paths between registers; and
+  82 at the macros' write data inputs (runs/pass4_f3f3adc.rst).
+- The free (ungated) tree spreads 39.6 ps at SS over its registers, against at most
+  14.8 ps within any gated branch (`make clock-report`). The port budgets count from the
+  mean arrival at the port registers, so the spread comes out of the block's own paths.
 - The DRC deck ran on 58 of the die's 288 windows, as the command samples them, and
-  44,627 markers in 14 rules that the kit's own blocks also break were not judged. The
-  macros have no layout and are taken as their LEF pins in DRC and LVS.
-
-- The flow's estimate reads the worst routed paths about 60 ps short, so repair after
-  the tree and at global route leaves them to the ECO (315 SLVT swaps in the third
-  pass). On average the estimate matches the extraction, and scaling the wire
-  capacitance by 1.1 already gives 2,112 ps of false TNS at global route; a larger setup
-  margin at global route is the next step (runs/pass3_6ac5759.rst).
+  45,508 markers in 14 rules that the kit's own blocks also break were not judged.
+  The macros have no layout and are taken as their LEF pins in DRC and LVS.
 - An incremental detailed route on the routed database routes every net again (about
-  two hours and 25 GB), so fixes that move cells belong before detailed routing.
-- 3,247 hold buffers serve scan paths between neighbouring registers. Chains that follow
-  the clock tree's leaves would need fewer.
-- `AO221x1` drew a router marker at 15% of its instances in the first pass; the later
-  passes routed clean without a change to the cell list.
+  two hours and 25 GB), so fixes that move cells belong before detailed routing. The last
+  stage therefore only swaps cells to their SLVT twins (107 in this pass, 315 in
+  the third).
 - Static IR and power rest on a workload run without cell delays and on the macros taken
-  at 0.5 mW each, so they are estimates.
-- Size: 74,238 synthesized cells against the estimate of 48,000 with `PIN_CONTEXTS` at its
-  lowest accepted value (row `planned_cells` in signoff/pending).
-- `make ci` takes 47 minutes against the aim of 20. Timing- and routability-driven
-  global placement spends most of it in eight routability rounds that each fall back to
-  a snapshot at a weighted congestion near 1.1.
+  at 0.5 mW each, so they are estimates. Paths through the macros rest on their
+  typical-only view at every corner.
 - The placement stops are seen failing on every kind of fault they check. The off-grid
   stop can fail only on a coarsened grid in its test, because the kit's manufacturing
   grid is one database unit. `check_power_grid` reports a macro moved off the straps but
   not a disconnected cell supply pin (the floating-pin count does). An input that drives
   nothing passes the timed-port stop without a delay (17 unloaded `cmd_data` bits).
-- The timing models cover `func` only, leave out the SDC's derates (the parent applies
-  its own), and rest on the macro's typical-only view. The LEF's size is the bounding
-  rectangle of the L, with obstructions cut back to the L.
+- The timing models leave out the SDC's derates (the parent applies its own) and rest on
+  the macro's typical-only view. The LEF's size is the bounding rectangle of the L, with
+  obstructions cut back to the L.
 - The bench drives the block from module variables, because Verilator 5.046 miscompiled
   the gate-level build when the inputs were written only through the virtual interface
   (commit 3bda23e). Other benches built by the same Verilator may be exposed to it.
@@ -162,4 +198,7 @@ The design is signed off (SIGNOFF PASS, third pass). What stays open or unchecke
   ready, and runs on the RTL alone. Restores of other maps and the latency under
   backpressure are checked by the model in the sign-off bench, which also fails a
   restore that meets the bound of 4 cycles but misses the 3 of the interface.
-- `count_ones` and the free-list pointer step are written out in more than one module.
+- `count_ones` and the free-list pointer step are written out in more than one module,
+  and the Icarus set-up of `scripts/abort_latency.tcl`, `xprop_sim.tcl` and
+  `scan_shift_sim.tcl` and the port declarations of their benches are written out in
+  each of them.
