@@ -342,7 +342,9 @@ netlist that placement took 2 min 58 s at 4 threads, against 20 minutes for the
 timing-driven stage at 10 threads, and its stops passed. ``.ci/run`` then passed 18 of
 18 steps on a fresh clone of commit 97cb430 in 683 s (11.4 minutes), with the
 synthesis-to-placement step at 562 s, while the machine also ran this pass's clock tree
-stage. The sign-off flow runs the timing-driven stage unchanged.
+stage. On a fresh clone of commit 427022f, which adds only documents and records, it
+passed 18 of 18 steps in 639 s (10.7 minutes), with the synthesis-to-placement step at
+528 s. The sign-off flow runs the timing-driven stage unchanged.
 
 Not run or still open
 ---------------------
