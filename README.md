@@ -20,8 +20,9 @@ final database, in 2 h 26 min (8,766 s) with a peak of 26.8 GB (runs/pass4_f3f3a
 command ended **SIGNOFF PASS** with 28 checks passed: setup and hold in both modes at
 every corner, slew, capacitance, routing, DRC, LVS, gate-level simulation, logic
 equivalence, power, IR, and the locked goals including the frozen outline
-(`die_area_um2` 27,209). All 15 own checks passed on the final database (`signoff: 17
-passed, 0 failed`, counting the flow and the command). The one pending row is the
+(`die_area_um2` 27,209). All 15 own steps passed on the final database: the checks, their
+planted failures and the clock report (`signoff: 17 passed, 0 failed`, counting the flow
+and the command). The one pending row is the
 project's own cell-count estimate (`planned_cells`), which is not one of the command's
 checks.
 
@@ -33,11 +34,11 @@ and its layout scripts, constraints and checks are those of commit f3f3adc, whos
 (`PLACE_MODE=quick`, which `make signoff` does not use: every stage script that it runs
 is unchanged), two study scripts under runs/studies/, documents and run records.
 
-- Signed off: the block at 900 MHz at SS in both modes, hold at every corner, the
-  electrical limits, routing, DRC on the command's sample, LVS, simulation, equivalence,
-  IR and power, the locked goals, and the own checks (floorplan and scan targets, SLVT
-  share, clocked registers, scan shift, four-state reset, exclusion of the withdrawn
-  macro, hand-off views, abort latency).
+- Signed off by the command: the block at 900 MHz at SS in both modes, hold at every
+  corner, the electrical limits, routing, DRC on the command's sample, LVS, simulation,
+  equivalence, IR and power, and the locked goals. Passed on the same database: the own
+  checks (floorplan and scan targets, SLVT share, clocked registers, scan shift,
+  four-state reset, exclusion of the withdrawn macro, hand-off views, abort latency).
 - `signoff run --release` on the signed-off database, from the sign-off clone: **SIGNOFF
   PASS** with 29 checks passed and runs/signoff.csv compared item by item (18 of 18), in
   26 minutes at 5 jobs.
