@@ -259,6 +259,12 @@ Each planted failure was reported as expected: a broken and a reordered scan cha
 dropped reset in the RTL and a cut reset in the netlist, and the nine planted faults of the
 views. The steps took 1,343 s in all, the views 535 s of it.
 
+A later commit moved the Icarus set-up of the latency, four-state and scan benches into
+one shared file (scripts/icarus_setup.tcl). From that commit, ``make scan-sim
+test-scan-sim test-scan-order xprop xprop-final test-xprop test-xprop-final latency
+test-latency`` ran again on this run's final netlist and scan order, and all passed with
+the same lines as above.
+
 Before and after
 ----------------
 

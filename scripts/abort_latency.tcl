@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 
 set repo [file dirname [file dirname [file normalize [info script]]]]
-source [file join $repo scripts scan_cell_models.tcl]
+source [file join $repo scripts icarus_setup.tcl]
 
 set work build/abort_latency
 set limit 300
@@ -19,35 +19,11 @@ if {$design eq {} || ![string is digit -strict $limit] || $limit < 1} {
   puts stderr "usage: abort_latency.tcl ?-work folder? ?-timeout seconds? design_file..."
   exit 2
 }
-foreach path $design {
-  if {![file readable $path]} {
-    puts stderr "abort_latency: cannot read $path"
-    exit 2
-  }
-}
-foreach tool {iverilog vvp timeout} {
-  if {[auto_execok $tool] eq ""} {
-    puts stderr "abort_latency: $tool not found"
-    exit 2
-  }
-}
-if {[catch {cell_models $work} library]} {
-  puts stderr "abort_latency: $library"
-  exit 2
-}
+set library [icarus_setup abort_latency $work $design]
 
 # compile
-set sources [list \
-  [file join $repo tb fakeram_fault_pkg.sv] \
-  [file join $repo sim fakeram7_64x28.sv] \
-  $library {*}$design \
-  [file join $repo tb abort_latency_tb.sv]]
 set image [file join $work abort_latency.vvp]
-if {[catch {exec timeout $limit iverilog -g2012 -s abort_latency_tb -o $image {*}$sources 2>@1} message]} {
-  set errors [lsearch -all -inline -regexp [split $message \n] {error|Error|syntax}]
-  puts stderr "abort_latency: iverilog failed: [join [lrange $errors 0 9] \n]"
-  exit 2
-}
+icarus_compile abort_latency $limit $image abort_latency_tb $library $design [file join $repo tb abort_latency_tb.sv]
 
 # run; a crash, a time-out or a missing verdict fails
 set status 0

@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 
 set repo [file dirname [file dirname [file normalize [info script]]]]
-source [file join $repo scripts scan_cell_models.tcl]
+source [file join $repo scripts icarus_setup.tcl]
 
 set work build/scan_shift_sim
 set limit 3600
@@ -18,18 +18,7 @@ lassign $paths netlist chains
 if {$netlist eq ""} { set netlist build/flagfish_ckpt/7_final.v }
 if {$chains eq ""} { set chains build/flagfish_ckpt/scan_chains.txt }
 
-foreach path [list $netlist $chains] {
-  if {![file readable $path]} {
-    puts stderr "scan_shift_sim: cannot read $path"
-    exit 2
-  }
-}
-foreach tool {iverilog vvp timeout} {
-  if {[auto_execok $tool] eq ""} {
-    puts stderr "scan_shift_sim: $tool not found"
-    exit 2
-  }
-}
+set library [icarus_setup scan_shift_sim $work [list $netlist $chains]]
 
 # chain list: a header per chain, then its registers from scan_in on
 set channel [open $chains r]
@@ -96,11 +85,6 @@ if {$errors ne {}} {
   exit 1
 }
 
-if {[catch {cell_models $work} library]} {
-  puts stderr "scan_shift_sim: $library"
-  exit 2
-}
-
 # taps on every scan register, in chain list order
 set channel [open [file join $work scan_taps.svh] w]
 puts $channel "localparam int REGISTERS = [dict size $registers];"
@@ -117,18 +101,10 @@ foreach chain [lsort -integer [array names members]] {
 close $channel
 
 # compile
-set sources [list \
-  [file join $repo tb fakeram_fault_pkg.sv] \
-  [file join $repo sim fakeram7_64x28.sv] \
-  $library $netlist \
-  [file join $repo scripts scan_shift_sim.sv]]
 set image [file join $work scan_shift_sim.vvp]
 set start [clock seconds]
-if {[catch {exec timeout $limit iverilog -g2012 -I $work -s scan_shift_sim -o $image {*}$sources 2>@1} message]} {
-  set lines [lsearch -all -inline -regexp [split $message \n] {error|Error|syntax|assert}]
-  puts stderr "scan_shift_sim: iverilog failed: [join [lrange $lines 0 9] \n]"
-  exit 2
-}
+icarus_compile scan_shift_sim $limit $image scan_shift_sim $library [list $netlist] \
+  [file join $repo scripts scan_shift_sim.sv] [list -I $work]
 puts "scan_shift_sim: compiled in [expr {[clock seconds] - $start}] s"
 
 # shift

@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 
 set repo [file dirname [file dirname [file normalize [info script]]]]
-source [file join $repo scripts scan_cell_models.tcl]
+source [file join $repo scripts icarus_setup.tcl]
 
 set work build/xprop_sim
 set idle_modes {x 0}
@@ -38,37 +38,12 @@ if {$seeds eq {} || $cycles < 50 || $jobs < 1 || $limit < 1} {
   puts stderr "xprop_sim: at least one seed, 50 cycles, one job and one second are needed"
   exit 2
 }
-foreach path $design {
-  if {![file readable $path]} {
-    puts stderr "xprop_sim: cannot read $path"
-    exit 2
-  }
-}
-foreach tool {iverilog vvp timeout} {
-  if {[auto_execok $tool] eq ""} {
-    puts stderr "xprop_sim: $tool not found"
-    exit 2
-  }
-}
-
-if {[catch {cell_models $work} library]} {
-  puts stderr "xprop_sim: $library"
-  exit 2
-}
+set library [icarus_setup xprop_sim $work $design]
 
 # compile
-set sources [list \
-  [file join $repo tb fakeram_fault_pkg.sv] \
-  [file join $repo sim fakeram7_64x28.sv] \
-  $library {*}$design \
-  [file join $repo scripts xprop_sim.sv]]
 set image [file join $work xprop_sim.vvp]
 set start [clock seconds]
-if {[catch {exec timeout $limit iverilog -g2012 -s xprop_sim -o $image {*}$sources 2>@1} message]} {
-  set errors [lsearch -all -inline -regexp [split $message \n] {error|Error|syntax}]
-  puts stderr "xprop_sim: iverilog failed: [join [lrange $errors 0 9] \n]"
-  exit 2
-}
+icarus_compile xprop_sim $limit $image xprop_sim $library $design [file join $repo scripts xprop_sim.sv]
 puts "xprop_sim: compiled [llength $design] design file(s) in [expr {[clock seconds] - $start}] s"
 
 # one run for each seed and idle value of the data inputs, up to jobs at a time

@@ -32,7 +32,9 @@ Release 1.0 is the commit tagged `v1.0`. Its RTL is that of the freeze (commit a
 and its layout scripts, constraints and checks are those of commit f3f3adc, whose
 `make signoff` run gives every figure below. The commits after it add CI's placement mode
 (`PLACE_MODE=quick`, which `make signoff` does not use: every stage script that it runs
-is unchanged), two study scripts under runs/studies/, documents and run records.
+is unchanged), a shared Icarus set-up for the latency, four-state and scan benches
+(scripts/icarus_setup.tcl; those checks and their planted failures passed again on the
+signed-off netlist), two study scripts under runs/studies/, documents and run records.
 
 - Signed off by the command: the block at 900 MHz at SS in both modes, hold at every
   corner, the electrical limits, routing, DRC on the command's sample, LVS, simulation,
@@ -201,6 +203,4 @@ open or unchecked:
   backpressure are checked by the model in the sign-off bench, which also fails a
   restore that meets the bound of 4 cycles but misses the 3 of the interface.
 - `count_ones` and the free-list pointer step are written out in more than one module,
-  and the Icarus set-up of `scripts/abort_latency.tcl`, `xprop_sim.tcl` and
-  `scan_shift_sim.tcl` and the port declarations of their benches are written out in
-  each of them.
+  and the port declarations of the latency, four-state and scan benches in each bench.
