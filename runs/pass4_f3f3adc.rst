@@ -350,7 +350,8 @@ timing-driven stage at 10 threads, and its stops passed. ``.ci/run`` then passed
 synthesis-to-placement step at 562 s, while the machine also ran this pass's clock tree
 stage. On a fresh clone of commit 427022f, which adds only documents and records, it
 passed 18 of 18 steps in 639 s (10.7 minutes), with the synthesis-to-placement step at
-528 s. The sign-off flow runs the timing-driven stage unchanged.
+528 s, and on a fresh clone of commit 8f915a2 (the shared Icarus set-up) in 588 s (9.8
+minutes). The sign-off flow runs the timing-driven stage unchanged.
 
 Not run or still open
 ---------------------

@@ -125,8 +125,8 @@ timing-driven mode (`PLACE_MODE=quick`, flow/place_quick.tcl), which none of its
 needs; `make signoff` and `make place` run the timing-driven stage. `.ci/run` (`make ci`
 at 8 threads) passed 18 of 18 steps on a fresh clone of commit 97cb430 in 683 s
 (11.4 minutes), against the specification's aim of 20 minutes, while the machine also ran
-the sign-off build's clock tree stage, and in 639 s (10.7 minutes) on a fresh clone of
-commit 427022f. `make signoff THREADS=10`
+the sign-off build's clock tree stage, in 639 s (10.7 minutes) on a fresh clone of
+commit 427022f, and in 588 s (9.8 minutes) on a fresh clone of commit 8f915a2. `make signoff THREADS=10`
 took 2 h 26 min (8,766 s) with a peak of 26.8 GB (detailed route) on a clean clone of commit
 f3f3adc; detailed routing alone took 62 minutes there, and about two hours beside other work.
 
