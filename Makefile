@@ -12,10 +12,17 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Own checks read their scripts, cases and RTL from SRC and the final database
+# from LAYOUT_DIR: release 1.0 from the checkout and build/$(TOP), release 1.1
+# from the patched copy and the ECO's folder (see eco-checks below).
+SRC ?= .
+LAYOUT_DIR ?= $(BUILD_DIR)
+SRC_RTL := $(addprefix $(SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SRC)/design.json))
 SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/common.tcl
 
-.PHONY: all platform synth floorplan pdn place cts grt route eco final check-exclusion test-exclusion check-floorplan test-floorplan \
+.PHONY: eco-tree eco-synth eco-layout eco-signoff-run eco-function eco-ci views-1.0 layout-views all platform synth floorplan pdn place cts grt route eco final check-exclusion test-exclusion check-floorplan test-floorplan \
 	check-slvt test-slvt check-clocked test-clocked test-place-stops views test-views scan-sim test-scan-sim test-scan-order xprop xprop-final test-xprop test-xprop-final latency test-latency clock-report test-sdc bench signoff signoff-run signoff-steps function early ci clean FORCE
 
 all: place
@@ -113,14 +120,14 @@ GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
 	asap7sc7p5t_28_SL_220121a.gds)
 
-$(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.odb
+$(REPO)/build/%/7_final.gds: $(REPO)/build/%/7_final.odb
 	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)#' \
-	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD_DIR)/asap7.lyt
-	GDS_ALLOW_EMPTY=fakeram7_64x28 klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/7_final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd tech_file=$(BUILD_DIR)/asap7.lyt -rd layer_map= -rd seal_file= \
-	  -rd out_file=$(BUILD_DIR)/7_final.new.gds -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/7_final_gds.log 2>&1 || \
-	  (tail -30 $(BUILD_DIR)/7_final_gds.log; exit 1)
-	mv $(BUILD_DIR)/7_final.new.gds $@
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/asap7.lyt
+	GDS_ALLOW_EMPTY=fakeram7_64x28 klayout -zz -rd design_name=$(TOP) -rd in_def=$(@D)/7_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd tech_file=$(@D)/asap7.lyt -rd layer_map= -rd seal_file= \
+	  -rd out_file=$(@D)/7_final.new.gds -r $(FLOW_HOME)/util/def2stream.py > $(@D)/7_final_gds.log 2>&1 || \
+	  (tail -30 $(@D)/7_final_gds.log; exit 1)
+	mv $(@D)/7_final.new.gds $@
 
 cts: $(BUILD_DIR)/5_cts.odb
 grt: $(BUILD_DIR)/6_grt.odb
@@ -130,51 +137,54 @@ final: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 
 # hand-off views: GDS, abstract, parasitics and netlists, then the constraints
 # of each mode and a timing model per mode and corner
-VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_DIR := $(LAYOUT_DIR)/views
 LAYOUT_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .spef .v _pg.v)
 MODEL_VIEWS := $(foreach model,func_ss func_ff shift_ss shift_ff,$(VIEWS_DIR)/$(TOP)_$(model).lib)
 SDC_VIEWS := $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 VIEWS := $(VIEWS_DIR)/$(TOP).gds $(LAYOUT_VIEWS) $(MODEL_VIEWS) $(SDC_VIEWS)
 
-$(BUILD_DIR)/views.inputs: FORCE
+$(LAYOUT_DIR)/views.inputs: FORCE
 	$(call STAMP,flow/views.tcl flow/views_gds.py $(COMMON) $(SDC))
 
-$(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/7_final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/7_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(LAYOUT_VIEWS) &: $(BUILD_DIR)/views.inputs $(BUILD_DIR)/7_final.odb
+$(LAYOUT_VIEWS) &: $(LAYOUT_DIR)/views.inputs $(LAYOUT_DIR)/7_final.odb
 	mkdir -p $(VIEWS_DIR)
-	VIEWS_STEP=layout $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/layout.log 2>&1 || (tail -30 $(VIEWS_DIR)/layout.log; exit 1)
+	BUILD_DIR=$(LAYOUT_DIR) VIEWS_STEP=layout $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/layout.log 2>&1 || (tail -30 $(VIEWS_DIR)/layout.log; exit 1)
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef
-	VIEWS_STEP=model VIEWS_MODEL=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail -30 $(VIEWS_DIR)/$*.log; exit 1)
+	BUILD_DIR=$(LAYOUT_DIR) VIEWS_STEP=model VIEWS_MODEL=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail -30 $(VIEWS_DIR)/$*.log; exit 1)
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP).spef
-	VIEWS_STEP=sdc VIEWS_MODE=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || (tail -30 $(VIEWS_DIR)/sdc_$*.log; exit 1)
+	BUILD_DIR=$(LAYOUT_DIR) VIEWS_STEP=sdc VIEWS_MODE=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || (tail -30 $(VIEWS_DIR)/sdc_$*.log; exit 1)
 
-views: $(VIEWS)
-	VIEWS_STEP=check $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/check.log 2>&1; status=$$?; \
+# make views gives release 1.1's views from the ECO's database, views-1.0 those of release 1.0
+layout-views: $(VIEWS)
+	BUILD_DIR=$(LAYOUT_DIR) VIEWS_STEP=check $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/check.log 2>&1; status=$$?; \
 	  grep -E "^(FAIL|views)" $(VIEWS_DIR)/check.log; exit $$status
 
 test-views: $(VIEWS)
-	tclsh tests/cases/views/damage.tcl $(VIEWS_DIR) $(TOP) $(BUILD_DIR)/views_bad
-	VIEWS_CHECK_DIR=$(BUILD_DIR)/views_bad VIEWS_STEP=check $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_bad.log 2>&1; test $$? -ne 0
-	while read -r line; do grep -qF -- "$$line" $(BUILD_DIR)/views_bad.log || \
-	  { echo "missing: $$line"; exit 1; }; done < tests/cases/views/expected.txt
+	tclsh $(SRC)/tests/cases/views/damage.tcl $(VIEWS_DIR) $(TOP) $(LAYOUT_DIR)/views_bad
+	BUILD_DIR=$(LAYOUT_DIR) VIEWS_CHECK_DIR=$(LAYOUT_DIR)/views_bad VIEWS_STEP=check $(OPENROAD) flow/views.tcl \
+	  > $(LAYOUT_DIR)/views_bad.log 2>&1; test $$? -ne 0
+	while read -r line; do grep -qF -- "$$line" $(LAYOUT_DIR)/views_bad.log || \
+	  { echo "missing: $$line"; exit 1; }; done < $(SRC)/tests/cases/views/expected.txt
 
 # own checks, each also seen to fail on a planted bad input; CHECK_ODB names the database
 CHECK_ODB ?= $(BUILD_DIR)/4_place.odb
 
 check-exclusion: $(BUILD_DIR)/4_place.odb
-	tclsh scripts/check_exclusion.tcl build
+	tclsh $(SRC)/scripts/check_exclusion.tcl build
 
 test-exclusion:
 	tclsh scripts/check_exclusion.tcl tests/cases/exclusion; test $$? -eq 1
 
 check-floorplan: $(CHECK_ODB)
-	FLOORPLAN_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E "^(FAIL|floorplan)" $(BUILD_DIR)/check_floorplan.log; exit $$status
+	FLOORPLAN_ODB=$(CHECK_ODB) SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) $(SRC)/scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|floorplan)" $(LAYOUT_DIR)/check_floorplan.log; exit $$status
 
 test-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) tests/cases/floorplan/damage.tcl > $(BUILD_DIR)/floorplan_bad.log 2>&1
@@ -195,9 +205,9 @@ test-place-stops: $(BUILD_DIR)/4_place.odb
 # every register clocked in both modes
 check-clocked: $(CHECK_ODB)
 	for mode in func shift; do \
-	  CLOCKED_ODB=$(CHECK_ODB) CLOCKED_SDC=constraints/$(TOP)_$$mode.sdc $(OPENROAD) scripts/check_clocked.tcl \
-	    > $(BUILD_DIR)/check_clocked_$$mode.log 2>&1; status=$$?; \
-	  grep -E "^(FAIL|clocked)" $(BUILD_DIR)/check_clocked_$$mode.log; test $$status -eq 0 || exit 1; \
+	  CLOCKED_ODB=$(CHECK_ODB) CLOCKED_SDC=$(SRC)/constraints/$(TOP)_$$mode.sdc $(OPENROAD) $(SRC)/scripts/check_clocked.tcl \
+	    > $(LAYOUT_DIR)/check_clocked_$$mode.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|clocked)" $(LAYOUT_DIR)/check_clocked_$$mode.log; test $$status -eq 0 || exit 1; \
 	done
 
 test-clocked: $(CHECK_ODB)
@@ -206,74 +216,145 @@ test-clocked: $(CHECK_ODB)
 	grep -F "without a clock" $(BUILD_DIR)/check_clocked_bad.log
 
 check-slvt: $(CHECK_ODB)
-	$(OPENROAD) -db $(CHECK_ODB) scripts/slvt_share.tcl
+	$(OPENROAD) -db $(CHECK_ODB) $(SRC)/scripts/slvt_share.tcl
 
 test-slvt:
 	tclsh scripts/slvt_share.tcl tests/cases/slvt_share/mostly_slvt.v; test $$? -eq 1
 
 # clock insertion delay and spread by branch on the final database, from the views' extraction
-clock-report: $(BUILD_DIR)/7_final.odb $(VIEWS_DIR)/$(TOP).spef
-	CLOCK_ODB=$(BUILD_DIR)/7_final.odb CLOCK_SPEF=$(VIEWS_DIR)/$(TOP).spef $(OPENROAD) scripts/clock_report.tcl \
-	  > $(BUILD_DIR)/clock_report.log 2>&1; status=$$?; grep -E "^(clock|Error)" $(BUILD_DIR)/clock_report.log; exit $$status
+clock-report: $(LAYOUT_DIR)/7_final.odb $(VIEWS_DIR)/$(TOP).spef
+	CLOCK_ODB=$(LAYOUT_DIR)/7_final.odb CLOCK_SPEF=$(VIEWS_DIR)/$(TOP).spef $(OPENROAD) $(SRC)/scripts/clock_report.tcl \
+	  > $(LAYOUT_DIR)/clock_report.log 2>&1; status=$$?; grep -E "^(clock|Error)" $(LAYOUT_DIR)/clock_report.log; exit $$status
 
 # scan shift through every chain, and no unknown control output after reset
-SCAN_NETLIST ?= $(BUILD_DIR)/7_final.v
-SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+SCAN_NETLIST ?= $(LAYOUT_DIR)/7_final.v
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 
-scan-sim: $(BUILD_DIR)/7_final.odb
-	tclsh scripts/scan_shift_sim.tcl -work $(BUILD_DIR)/scan_sim $(SCAN_NETLIST) $(SCAN_CHAINS)
+scan-sim: $(LAYOUT_DIR)/7_final.odb
+	tclsh $(SRC)/scripts/scan_shift_sim.tcl -work $(LAYOUT_DIR)/scan_sim $(SCAN_NETLIST) $(SCAN_CHAINS)
 
-test-scan-sim: $(BUILD_DIR)/7_final.odb
-	tclsh tests/cases/scan_shift/break_chain.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD_DIR)/scan_bad/broken.v
-	tclsh scripts/scan_shift_sim.tcl -work $(BUILD_DIR)/scan_bad $(BUILD_DIR)/scan_bad/broken.v $(SCAN_CHAINS) \
-	  > $(BUILD_DIR)/scan_bad.log; status=$$?; cat $(BUILD_DIR)/scan_bad.log; test $$status -eq 1
-	grep -E "^chain 3 .* FAIL$$" $(BUILD_DIR)/scan_bad.log
+test-scan-sim: $(LAYOUT_DIR)/7_final.odb
+	tclsh $(SRC)/tests/cases/scan_shift/break_chain.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(LAYOUT_DIR)/scan_bad/broken.v
+	tclsh $(SRC)/scripts/scan_shift_sim.tcl -work $(LAYOUT_DIR)/scan_bad $(LAYOUT_DIR)/scan_bad/broken.v $(SCAN_CHAINS) \
+	  > $(LAYOUT_DIR)/scan_bad.log; status=$$?; cat $(LAYOUT_DIR)/scan_bad.log; test $$status -eq 1
+	grep -E "^chain 3 .* FAIL$$" $(LAYOUT_DIR)/scan_bad.log
 
-test-scan-order: $(BUILD_DIR)/7_final.odb
-	tclsh tests/cases/scan_shift/swap_registers.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD_DIR)/scan_swap/swapped.v
-	tclsh scripts/scan_shift_sim.tcl -work $(BUILD_DIR)/scan_swap $(BUILD_DIR)/scan_swap/swapped.v $(SCAN_CHAINS) \
-	  > $(BUILD_DIR)/scan_swap.log; status=$$?; cat $(BUILD_DIR)/scan_swap.log; test $$status -eq 1
-	grep -E "^FAIL scan: chain 5 position [0-9]+ .* holds the data of chain 5 position [0-9]+$$" $(BUILD_DIR)/scan_swap.log
-	grep -E "^chain 5 length ([0-9]+) \(listed \1\) inverted (yes|no) \(expected \2\) in order [0-9]+ of \1 FAIL$$" $(BUILD_DIR)/scan_swap.log
+test-scan-order: $(LAYOUT_DIR)/7_final.odb
+	tclsh $(SRC)/tests/cases/scan_shift/swap_registers.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(LAYOUT_DIR)/scan_swap/swapped.v
+	tclsh $(SRC)/scripts/scan_shift_sim.tcl -work $(LAYOUT_DIR)/scan_swap $(LAYOUT_DIR)/scan_swap/swapped.v $(SCAN_CHAINS) \
+	  > $(LAYOUT_DIR)/scan_swap.log; status=$$?; cat $(LAYOUT_DIR)/scan_swap.log; test $$status -eq 1
+	grep -E "^FAIL scan: chain 5 position [0-9]+ .* holds the data of chain 5 position [0-9]+$$" $(LAYOUT_DIR)/scan_swap.log
+	grep -E "^chain 5 length ([0-9]+) \(listed \1\) inverted (yes|no) \(expected \2\) in order [0-9]+ of \1 FAIL$$" $(LAYOUT_DIR)/scan_swap.log
 
 XPROP_SEEDS ?= 1,2,3
 
 xprop:
-	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_rtl -seeds $(XPROP_SEEDS) $(RTL)
+	tclsh $(SRC)/scripts/xprop_sim.tcl -work $(LAYOUT_DIR)/xprop_rtl -seeds $(XPROP_SEEDS) $(SRC_RTL)
 
-xprop-final: $(BUILD_DIR)/7_final.odb
-	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_final -seeds $(XPROP_SEEDS) $(SCAN_NETLIST)
+xprop-final: $(LAYOUT_DIR)/7_final.odb
+	tclsh $(SRC)/scripts/xprop_sim.tcl -work $(LAYOUT_DIR)/xprop_final -seeds $(XPROP_SEEDS) $(SCAN_NETLIST)
 
-test-xprop-final: $(BUILD_DIR)/7_final.odb
-	tclsh tests/cases/xprop/cut_netlist_reset.tcl $(SCAN_NETLIST) $(BUILD_DIR)/xprop_final_bad/7_final_cut.v
-	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_final_bad -seeds 1 -idle x -cycles 100 \
-	  $(BUILD_DIR)/xprop_final_bad/7_final_cut.v > $(BUILD_DIR)/xprop_final_bad.log; \
-	  status=$$?; cat $(BUILD_DIR)/xprop_final_bad.log; test $$status -eq 1
-	grep -E "^FAIL xprop: [a-z_]+ is x in cycle" $(BUILD_DIR)/xprop_final_bad.log
+test-xprop-final: $(LAYOUT_DIR)/7_final.odb
+	tclsh $(SRC)/tests/cases/xprop/cut_netlist_reset.tcl $(SCAN_NETLIST) $(LAYOUT_DIR)/xprop_final_bad/7_final_cut.v
+	tclsh $(SRC)/scripts/xprop_sim.tcl -work $(LAYOUT_DIR)/xprop_final_bad -seeds 1 -idle x -cycles 100 \
+	  $(LAYOUT_DIR)/xprop_final_bad/7_final_cut.v > $(LAYOUT_DIR)/xprop_final_bad.log; \
+	  status=$$?; cat $(LAYOUT_DIR)/xprop_final_bad.log; test $$status -eq 1
+	grep -E "^FAIL xprop: [a-z_]+ is x in cycle" $(LAYOUT_DIR)/xprop_final_bad.log
 
 test-xprop:
-	tclsh tests/cases/xprop/drop_reset.tcl $(BUILD_DIR)/xprop_bad
-	tclsh scripts/xprop_sim.tcl -work $(BUILD_DIR)/xprop_bad \
-	  $(patsubst rtl/free_list.sv,$(BUILD_DIR)/xprop_bad/free_list.sv,$(RTL)) > $(BUILD_DIR)/xprop_bad.log; \
-	  status=$$?; cat $(BUILD_DIR)/xprop_bad.log; test $$status -eq 1
-	grep -E "^FAIL xprop: [a-z_]+ is x in cycle" $(BUILD_DIR)/xprop_bad.log
+	tclsh $(SRC)/tests/cases/xprop/drop_reset.tcl $(LAYOUT_DIR)/xprop_bad
+	tclsh $(SRC)/scripts/xprop_sim.tcl -work $(LAYOUT_DIR)/xprop_bad \
+	  $(patsubst $(SRC)/rtl/free_list.sv,$(LAYOUT_DIR)/xprop_bad/free_list.sv,$(SRC_RTL)) > $(LAYOUT_DIR)/xprop_bad.log; \
+	  status=$$?; cat $(LAYOUT_DIR)/xprop_bad.log; test $$status -eq 1
+	grep -E "^FAIL xprop: [a-z_]+ is x in cycle" $(LAYOUT_DIR)/xprop_bad.log
 
 # abort to first renamed group for every abort kind, with and without a group in stage R
 latency:
-	tclsh scripts/abort_latency.tcl -work $(BUILD_DIR)/latency $(RTL)
+	tclsh $(SRC)/scripts/abort_latency.tcl -work $(LAYOUT_DIR)/latency $(SRC_RTL)
 
 # renaming held one, two and thirty more cycles after a restore
 test-latency:
-	rm -f $(BUILD_DIR)/latency_bad.log
+	rm -f $(LAYOUT_DIR)/latency_bad.log
 	for stages in 1 2 30; do \
-	  tclsh tests/cases/latency/late_restore.tcl $$stages $(BUILD_DIR)/latency_bad_$$stages || exit 1; \
-	  tclsh scripts/abort_latency.tcl -work $(BUILD_DIR)/latency_bad_$$stages \
-	    $(patsubst rtl/abort_sequencer.sv,$(BUILD_DIR)/latency_bad_$$stages/abort_sequencer.sv,$(RTL)) \
-	    > $(BUILD_DIR)/latency_bad_$$stages.log; status=$$?; cat $(BUILD_DIR)/latency_bad_$$stages.log; \
-	  cat $(BUILD_DIR)/latency_bad_$$stages.log >> $(BUILD_DIR)/latency_bad.log; test $$status -eq 1 || exit 1; \
+	  tclsh $(SRC)/tests/cases/latency/late_restore.tcl $$stages $(LAYOUT_DIR)/latency_bad_$$stages || exit 1; \
+	  tclsh $(SRC)/scripts/abort_latency.tcl -work $(LAYOUT_DIR)/latency_bad_$$stages \
+	    $(patsubst $(SRC)/rtl/abort_sequencer.sv,$(LAYOUT_DIR)/latency_bad_$$stages/abort_sequencer.sv,$(SRC_RTL)) \
+	    > $(LAYOUT_DIR)/latency_bad_$$stages.log; status=$$?; cat $(LAYOUT_DIR)/latency_bad_$$stages.log; \
+	  cat $(LAYOUT_DIR)/latency_bad_$$stages.log >> $(LAYOUT_DIR)/latency_bad.log; test $$status -eq 1 || exit 1; \
 	done
-	while read -r line; do grep -qF -- "$$line" $(BUILD_DIR)/latency_bad.log || \
-	  { echo "missing: $$line"; exit 1; }; done < tests/cases/latency/expected.txt
+	while read -r line; do grep -qF -- "$$line" $(LAYOUT_DIR)/latency_bad.log || \
+	  { echo "missing: $$line"; exit 1; }; done < $(SRC)/tests/cases/latency/expected.txt
+
+# Release 1.1: the error-status change as an ECO on the routed database of
+# release 1.0. The patch in eco/ applies to a copy of the frozen sources, whose
+# synthesis is the reference for equivalence; the ECO's own checks run from it.
+# The copy leaves out the exclusion check's planted netlist, which would
+# otherwise fail that check on build/.
+ECO_DIR := $(REPO)/build/$(TOP)_eco
+ECO_TREE := $(ECO_DIR)/tree
+ECO_PATCH := eco/error_status.patch
+ECO_SOURCES := design.json rtl tb model sim constraints scripts tests flow
+
+$(ECO_DIR)/tree.inputs: FORCE
+	$(call STAMP,$(ECO_PATCH) $(shell find $(ECO_SOURCES) -type f | sort))
+
+$(ECO_TREE)/.done: $(ECO_DIR)/tree.inputs
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	cp -r $(ECO_SOURCES) $(ECO_TREE)/
+	rm -r $(ECO_TREE)/tests/cases/exclusion
+	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2]; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["spec"] = "doc/interface.rst"; json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(ECO_TREE)/design.json build/$(TOP)_eco/tree/ $(ECO_DIR)/design.json
+	touch $@
+
+eco-tree: $(ECO_TREE)/.done
+
+$(ECO_DIR)/1_synth.v: $(ECO_TREE)/.done $(PLATFORM_DIR)/.done
+	REPO=$(ECO_TREE) BUILD_DIR=$(ECO_DIR) yosys -c $(ECO_TREE)/flow/synth.tcl > $(ECO_DIR)/1_synth.log 2>&1 || \
+	  (tail -30 $(ECO_DIR)/1_synth.log; exit 1)
+
+eco-synth: $(ECO_DIR)/1_synth.v
+
+# edit by query, route the touched nets alone, extract, then time, repair and fill
+$(ECO_DIR)/eco.inputs: FORCE
+	$(call STAMP,flow/status_eco.tcl flow/eco_route.tcl $(COMMON) $(SDC))
+
+$(ECO_DIR)/7_final.odb: $(ECO_DIR)/eco.inputs $(BUILD_DIR)/7_final.odb
+	@start=$$(date +%s); for step in edit route splice extract finish; do \
+	  case $$step in route|splice) script=flow/eco_route.tcl;; *) script=flow/status_eco.tcl;; esac; \
+	  ECO_DIR=$(ECO_DIR) ECO_STEP=$$step ECO_ROUTE_STEP=$$step /usr/bin/time -v -o $(ECO_DIR)/8_$$step.time \
+	    $(OPENROAD) $$script > $(ECO_DIR)/8_$$step.log 2>&1 || { tail -30 $(ECO_DIR)/8_$$step.log; exit 1; }; \
+	  grep -E "^eco" $(ECO_DIR)/8_$$step.log; \
+	done; \
+	peak=$$(grep -h "Maximum resident" $(ECO_DIR)/8_*.time | awk '{ if ($$NF > peak) peak = $$NF } END { print peak }'); \
+	echo "eco stage: $$(( $$(date +%s) - start )) s, peak memory $$(( peak / 1024 )) MB"
+	cp $(BUILD_DIR)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+
+eco-layout: $(ECO_DIR)/7_final.odb $(ECO_DIR)/7_final.gds
+
+# the own checks of release 1.1, from the patched copy on the ECO's database
+ECO_CHECKS := latency test-latency check-exclusion check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
+	test-scan-order xprop xprop-final test-xprop test-xprop-final layout-views test-views clock-report
+ECO_MAKE = $(MAKE) --no-print-directory SRC=$(ECO_TREE) LAYOUT_DIR=$(ECO_DIR) CHECK_ODB=$(ECO_DIR)/7_final.odb
+
+views: $(ECO_TREE)/.done
+	$(ECO_MAKE) layout-views
+
+views-1.0:
+	$(MAKE) --no-print-directory layout-views
+
+eco-signoff-run: $(ECO_DIR)/1_synth.v $(ECO_DIR)/7_final.odb $(ECO_DIR)/7_final.gds
+	signoff run signoff/$(TOP)_eco.toml --record -j $(THREADS)
+
+# the function checks of release 1.1, for CI
+eco-function: $(ECO_TREE)/.done
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/eco_function
+
+eco-ci: $(ECO_TREE)/.done
+	$(ECO_MAKE) xprop test-xprop latency test-latency
 
 # sign-off command
 bench:
@@ -294,6 +375,7 @@ CI_FUNCTION_STEPS := function xprop test-xprop latency test-latency test-exclusi
 CI_FLOW_STEPS := platform place
 CI_PLACED_STEPS := check-exclusion test-sdc test-place-stops early check-floorplan test-floorplan check-slvt \
 	check-clocked test-clocked
+CI_ECO_STEPS := eco-tree eco-function eco-ci
 CI_DIR := $(REPO)/build/ci
 
 ci:
@@ -302,23 +384,28 @@ ci:
 	  if $(MAKE) --no-print-directory PLACE_MODE=quick $$1 > $(CI_DIR)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  echo "ci step $$1 $$result in $$(( $$(date +%s) - start )) s" | tee $(CI_DIR)/$$1.result; }; \
 	( for name in $(CI_FUNCTION_STEPS); do step $$name; done ) & \
+	( for name in $(CI_ECO_STEPS); do step $$name; done ) & \
 	( for name in $(CI_FLOW_STEPS); do step $$name; done; \
 	  if grep -q passed $(CI_DIR)/place.result; then \
 	    for name in $(CI_PLACED_STEPS); do step $$name & done; wait; \
 	  fi ) & \
 	wait; \
 	pass=0; fail=0; \
-	for name in $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_PLACED_STEPS); do \
+	for name in $(CI_FUNCTION_STEPS) $(CI_ECO_STEPS) $(CI_FLOW_STEPS) $(CI_PLACED_STEPS); do \
 	  if grep -qs passed $(CI_DIR)/$$name.result; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "ci step $$name failed or did not run, last lines of its log:"; \
 	    tail -20 $(CI_DIR)/$$name.log 2>/dev/null; fi; \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
 
-# The sign-off run: the flow to GDS, the command with its record, and the own
-# checks on the final database. Every step runs, and the run fails if any did.
-SIGNOFF_STEPS := final signoff-run latency check-exclusion check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
-	test-scan-order xprop xprop-final test-xprop test-xprop-final views test-views clock-report
+# The sign-off run: release 1.0 from synthesis to GDS, the command with its
+# record and the own checks on its final database; then release 1.1, the ECO
+# on that database, with its own configuration and the own checks from the
+# patched copy. Every step runs, and the run fails if any did. The ECO's
+# synthesis and layout run beside release 1.0's sign-off, and its own checks
+# beside release 1.0's; the two recording runs of the command never overlap.
+SIGNOFF_CHECKS := latency check-exclusion check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
+	test-scan-order xprop xprop-final test-xprop test-xprop-final layout-views test-views clock-report
 
 signoff-run: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 	signoff run signoff/$(TOP).toml --record -j $(THREADS)
@@ -329,12 +416,22 @@ signoff:
 	  grep -E "Elapsed|Maximum resident" $(REPO)/build/signoff_time.txt; exit $$status
 
 signoff-steps:
-	@pass=0; fail=0; for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory CHECK_ODB=$(BUILD_DIR)/7_final.odb $$step; then pass=$$((pass + 1)); result=passed; \
-	  else fail=$$((fail + 1)); result=FAILED; fi; \
-	  echo "signoff step $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
+	@results=$(REPO)/build/signoff_steps.txt; rm -f $$results; \
+	run() { start=$$(date +%s); label=$$1; shift; \
+	  if "$$@"; then result=passed; else result=FAILED; fi; \
+	  echo "signoff step $$label $$result in $$(( $$(date +%s) - start )) s" | tee -a $$results; }; \
+	release() { for step in "$$@"; do run $$step $(MAKE) --no-print-directory CHECK_ODB=$(BUILD_DIR)/7_final.odb $$step; done; }; \
+	eco_checks() { for step in "$$@"; do run eco:$$step $(ECO_MAKE) $$step; done; }; \
+	release final; \
+	release signoff-run & recording=$$!; \
+	run eco-synth $(MAKE) --no-print-directory eco-synth; \
+	run eco-layout $(MAKE) --no-print-directory eco-layout; \
+	wait $$recording; \
+	release $(SIGNOFF_CHECKS) & checks=$$!; \
+	run eco-signoff-run $(MAKE) --no-print-directory eco-signoff-run; \
+	eco_checks $(ECO_CHECKS); \
+	wait $$checks; \
+	pass=$$(grep -c " passed in " $$results); fail=$$(grep -c " FAILED in " $$results); \
 	echo "signoff: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 clean:

@@ -669,3 +669,70 @@ In the netlist each chain starts behind a ``BUFx2_ASAP7_75t_R`` on its
 ``scan_en`` at 0 ``scan_out`` follows the last register of each chain and
 carries no meaning. The chains
 invert at every flop, because the kit's scan flop has only an inverted output.
+
+Release 1.1: error status
+-------------------------
+
+Everything above describes release 1.0 and stays valid for release 1.1,
+except where this section changes it. In release 1.1 ``err_parity`` and
+``err_cmd`` are status flags. Each is set by the event that pulsed it in
+release 1.0 and stays set until the core clears it with a clear command.
+The core can then read both flags when its error logic is free, and no
+event that finds a flag already set is lost to a busy logger.
+
+.. list-table:: Error outputs in release 1.1
+   :header-rows: 1
+   :widths: 16 84
+
+   * - port
+     - meaning
+   * - ``err_parity``
+     - Set in cycle t+3 after an abort at edge E whose restore read a slot
+       with a parity mismatch, as the release 1.0 pulse was. Held until a
+       clear with ``cmd_data[0]`` at 1 takes effect.
+   * - ``err_cmd``
+     - Set in cycle t+2 after an illegal command at edge E, as the release
+       1.0 pulse was. Held until a clear with ``cmd_data[1]`` at 1 takes
+       effect.
+   * - ``err_tags``, ``err_context``
+     - Unchanged level flags.
+
+Opcode 8 is the clear command and is always legal. ``cmd_data[0]`` clears
+``err_parity``, ``cmd_data[1]`` clears ``err_cmd``, and the other bits are
+ignored. Opcodes 0 and 9 to 15 stay illegal. A clear sampled at edge E takes
+effect at edge E+1, like a commit, so a cleared flag reads 0 from cycle t+2.
+A clear with both bits at 0 is legal and changes nothing. A clear holds no
+renaming, leaves ``ret_ready`` as it is and restores nothing.
+
+A set that lands at edge E+1 or later wins over the clear and keeps the flag
+at 1. The flags count no events. A second event that lands while a flag is
+already 1, up to edge E, is reported by the same flag and removed with it by
+the clear. No illegal command can set ``err_cmd`` at edge E+1, because the
+command at E is the clear itself. An illegal command at E+1 sets it again at
+edge E+2.
+
+.. list-table:: Clear sampled at edge E
+   :header-rows: 1
+   :widths: 46 54
+
+   * - case
+     - ``err_parity`` or ``err_cmd`` in cycle t+2
+   * - Flag 1, its mask bit 1, no new event
+     - 0
+   * - Flag 1, its mask bit 0
+     - 1
+   * - Parity mismatch whose set lands at E+1 (abort at E-2)
+     - 1, and it stays set
+   * - Parity mismatch whose set lands at E (abort at E-3)
+     - 0, the event is reported by the flag that the clear removes
+   * - Illegal command at E+1
+     - 0, then 1 from cycle t+3
+
+The core reads a flag, clears it only after it has read it at 1, and reads
+it again after the clear has taken effect. A second event that came before
+the clear shows only as the one flag that was read. Reset clears both flags
+with the same timing as in release 1.0.
+
+Ports, pins, outline, clocks and timing budgets are those of release 1.0.
+The hand-off views of release 1.1 replace those of release 1.0 for the same
+abstract.
