@@ -293,7 +293,7 @@ test-latency:
 ECO_DIR := $(REPO)/build/$(TOP)_eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCH := eco/error_status.patch
-ECO_SOURCES := design.json rtl tb model sim constraints scripts tests flow
+ECO_SOURCES := design.json rtl tb model sim constraints scripts tests
 
 $(ECO_DIR)/tree.inputs: FORCE
 	$(call STAMP,$(ECO_PATCH) $(shell find $(ECO_SOURCES) -type f | sort))
@@ -312,8 +312,11 @@ $(ECO_TREE)/.done: $(ECO_DIR)/tree.inputs
 
 eco-tree: $(ECO_TREE)/.done
 
-$(ECO_DIR)/1_synth.v: $(ECO_TREE)/.done $(PLATFORM_DIR)/.done
-	REPO=$(ECO_TREE) BUILD_DIR=$(ECO_DIR) yosys -c $(ECO_TREE)/flow/synth.tcl > $(ECO_DIR)/1_synth.log 2>&1 || \
+$(ECO_DIR)/synth.inputs: FORCE
+	$(call STAMP,flow/synth.tcl)
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.inputs $(ECO_TREE)/.done $(PLATFORM_DIR)/.done
+	REPO=$(ECO_TREE) BUILD_DIR=$(ECO_DIR) yosys -c flow/synth.tcl > $(ECO_DIR)/1_synth.log 2>&1 || \
 	  (tail -30 $(ECO_DIR)/1_synth.log; exit 1)
 
 eco-synth: $(ECO_DIR)/1_synth.v

@@ -220,3 +220,68 @@ routed pass, one ``make signoff`` of commit f3f3adc from a clean checkout
      - ``test=context_naming``: commands naming each begin's slot act on
        its context under two splits and enable sets, and the slot of a
        committed begin is illegal.
+
+Release 1.1: error status
+-------------------------
+
+The change that turns ``err_parity`` and ``err_cmd`` into held status flags
+was checked against the requirements, the architecture and the block as
+signed off in release 1.0. The change is an ECO on release 1.0's routed
+database, with the RTL, model, bench and own scripts changed by one patch
+(eco/error_status.patch). The ``status`` test runs in the last bench run
+(``test=context_reuse,tag_wait,context_wait,context_naming,split_change,status``).
+Figures are those of the ECO run record (runs/eco_status.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - About ten cells are added to the routed database of 76,938 nets. A
+       detailed route of the edited database reroutes every net, which
+       takes about an hour here, and moves clock trunks against hold at FF
+       of +7.9 ps and setup that reached +12.8 ps only with 107 SLVT swaps
+       chosen for the old wires.
+     - high
+     - The touched nets are routed alone in a scratch session in which every
+       other net is special wiring, and their wiring is spliced back. The
+       touched-net list is written and bounds ``nets_rerouted``. Extraction
+       runs in its own session, every path is timed at SS and FF, and the
+       SLVT round stays as the repair.
+     - ECO stage: 21 nets rerouted, equal to the touched list, 76,947 nets
+       compared with 0 changed. The frozen check with ``cells_moved`` 0 and
+       ``nets_rerouted`` 21, and setup and hold before and after at SS, TT
+       and FF in the run record.
+   * - C2
+     - The plan said that no event is lost. With ``err_cmd`` at 1, an
+       illegal command sets it again at E, and a clear sampled at E takes
+       effect at E+1 and removes both events. No illegal command can set the
+       flag at E+1, because the command at E is the clear.
+     - high
+     - The flags count no events. A set landing at E+1 or later survives the
+       clear, and an earlier event is reported by the flag that the clear
+       removes. The core reads, clears and reads again (the interface,
+       section on release 1.1).
+     - ``test=status``: a parity restore whose set lands at the clear's
+       effect edge, one landing an edge earlier and one an edge later, each
+       with the flag low and high before; an illegal command on the edge
+       after a clear and one on the edge before it.
+   * - C3
+     - The four-state simulation decides legality from ``err_cmd`` two
+       edges later. With the flag held, a legal release is taken as illegal,
+       the stimulus loses track of a live slot and prints FAIL (reproduced
+       with release 1.0's script on the patched RTL: "stimulus lost track,
+       slot reported for a group without a checkpoint at edge 26").
+     - medium
+     - The patch carries every own script and case that depends on the
+       pulse or on opcode 8 being illegal. The four-state stimulus sends a
+       judged command only when ``err_cmd`` reads 0 and no judged command
+       was on the edge before, and sends clears. The ECO's own checks run
+       from the patched copy.
+     - ``make xprop`` on the patched RTL and ``make xprop-final`` on the ECO
+       netlist, both from the patched copy, with their planted failures.

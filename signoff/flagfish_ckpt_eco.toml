@@ -12,13 +12,11 @@ synth = "$layout/1_synth.v"
 odb = "$layout/7_final.odb"
 gds = "$layout/7_final.gds"
 
-# release 1.0's routed database is the start, and only the new cells, their
-# nets and the fill around them may differ
+# release 1.0's routed database is the start: only the new cells and the
+# wiring of the nets they touch may differ
 [frozen]
 start = "build/flagfish_ckpt/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "fill cells are removed to free sites for the new cells and inserted again around them"
 
 [[goal]]
 figure = "cells_added"
@@ -28,11 +26,11 @@ max = 30
 figure = "cells_moved"
 max = 0
 
-# the nets that the ECO lists in touched_nets.txt: 12 existing, 9 new
+# the nets that the ECO lists in touched_nets.txt: 13 existing, 9 new
 [[goal]]
 figure = "nets_rerouted"
-min = 21
-max = 21
+min = 22
+max = 22
 
 # The kit ships an empty stub for this macro. Its Liberty is the run-time copy
 # whose placeholder energy and leakage are zero, because the specification's
