@@ -509,3 +509,30 @@ beyond what they state:
   cells, with ``PIN_CONTEXTS`` at 4; the project keeps this open.
 - No layout-level ATPG or fault grading was run; scan is checked by shifting
   every chain of the final netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the meaning of ``err_parity`` and ``err_cmd`` and adds
+the clear command (opcode 8), as the interface's section on release 1.1
+gives. For chip integration nothing else changes: the ports, their pins and
+order, the outline and notch, the clocks, the modes, the port budgets, the
+scan chains and the clock tree are those of release 1.0. The core's error
+logic must read each flag, clear it with opcode 8 once it has read it at 1,
+and read it again after the clear, instead of sampling a pulse in every
+cycle.
+
+The change is an ECO on release 1.0's routed database. Nine cells were added
+near the two flag registers and the command registers, no cell was moved or
+removed, and only the 22 nets that the ECO touched were routed again. Every
+other net keeps release 1.0's wiring exactly.
+
+``make views`` now writes the views of release 1.1 from the ECO's database
+into build/flagfish_ckpt_eco/views/, with the same files, names and check as
+above. ``make views-1.0`` still writes those of release 1.0 into
+build/flagfish_ckpt/views/. The abstract, the pin labels, the constraints of
+both modes and the timing models of release 1.1 carry the same pins, arcs and
+figures as release 1.0's (clock to output up to 562.2 ps at SS and 368.4 ps at
+FF, setup up to 149.4 ps at SS), so a parent that was timed against release
+1.0's models needs no new budget. The netlists, SPEF and GDS differ in the
+nine cells and the 22 nets.

@@ -89,6 +89,16 @@ propagated clocks, from the flow's estimates or, where named, from ``signoff``.
      - 77,039
      - 20,594
      - pass4_f3f3adc.rst
+   * - deb2219
+     - release 1.1: ECO on the final database of f3f3adc, 9 cells, 22 nets rerouted, signed off under its own configuration
+     - +12.8 (signoff, func SS)
+     - 0
+     - +7.9 ps at FF (signoff)
+     - 0 (22 nets routed alone)
+     - 0
+     - 77,048
+     - 20,594
+     - eco_status.rst
 
 The die area of the first two rows is the free area of the L that utilization counts
 against; from commit a21052c on it is the area of the L outline (20,594.4 um2, with

@@ -13,6 +13,54 @@ The L-shaped outline leaves the north-east quarter to the scheduler's wakeup arr
 enters on the west edge, dispatch leaves on both inner notch edges, retire, commands, reset
 and scan enter on the south edge. The five macros of each leg sit at its outer end.
 
+## Release 1.1
+
+Release 1.1 turns `err_parity` and `err_cmd` from one-cycle pulses into status flags
+that stay set until the core clears them with the new clear command (opcode 8); the
+interface's section "Release 1.1: error status" gives the rules. Ports, pins, outline,
+clock tree and scan chains are those of release 1.0. Release 1.1 is commit deb2219: the
+change is one patch, eco/error_status.patch (RTL, reference model, bench and the
+four-state script), that make applies to a copy of the frozen sources, and an ECO stage
+on release 1.0's routed database (flow/status_eco.tcl with flow/eco_route.tcl) that adds
+nine cells by query and routes only the 22 nets it touched while every other net keeps
+its wiring. It is signed off under its own configuration, signoff/flagfish_ckpt_eco.toml,
+with the same locked limits, a frozen table and its own goals.
+
+**Status: SIGNOFF PASS for the ECO** (`signoff run --record` of
+signoff/flagfish_ckpt_eco.toml: 29 checks passed, frozen check and goals included; all 16
+own checks passed from the patched copy), on the main checkout's build, whose release 1.0
+database is a copy of the f3f3adc sign-off build and whose ECO was made by the scripts of
+commit deb2219. `signoff run --release` of the same configuration on that database:
+**SIGNOFF PASS**, 30 checks, runs/signoff.csv compared 18 of 18, in 26 minutes at 5 jobs.
+The clean-clone `make signoff` of commit deb2219, which builds and signs off both releases
+in one run, had not finished when this was written.
+
+| target | release 1.1 | run |
+|---|---|---|
+| frozen ports, pins, pin order, outline, clock tree, placement | all kept; 9 cells added, 0 removed, 0 resized, 0 moved | sign-off run, `frozen` |
+| cells added, at most 30 (the plan's estimate: 10 to 30) | 9 | goal `cells_added` |
+| cells moved 0 | 0 | goal `cells_moved` |
+| nets rerouted equal to the ECO's touched list | 22 of 22 (13 existing, 9 new); the other 76,925 nets compared unchanged with release 1.0's wiring | goal `nets_rerouted`, ECO stage |
+| logic equal to the patched RTL's synthesis | equivalence passed, register by register | sign-off run, `equiv` |
+| 900 MHz at SS, no negative slack | `func` SS +12.8 ps, TT +243.9 ps, FF +332.1 ps; `shift` SS +4,451.2 ps; the same as release 1.0 within 0.1 ps, with no SLVT repair | sign-off run |
+| hold at SS and FF | +24.3 ps at SS, +16.1 ps at TT, +7.9 ps at FF, as in release 1.0 | same |
+| slew, capacitance | no pin over; worst slew 308.4 ps at SS, 19.7 fF | same |
+| static IR within 3% per rail | VDD 0.508%, VSS 0.380% at 20.57 mW at TT (estimates, from the patched bench's workload run) | same |
+| SLVT at most 25% of cells | 562 of 77,048 cells, 0.73% | `make check-slvt` on the ECO's database |
+| bench, coverage, mutants of the changed modules | 12 runs pass on the patched RTL and both netlists; 100% of lines (421) and branches (127); 30 of 30 and 19 of 20 caught (one survivor, see Open items) | sign-off run |
+| own checks from the patched copy | 16 of 16 pass on the ECO's database: latency and its planted failures, exclusion, floorplan, SLVT share, clocked registers, scan shift through all 8 chains and its two planted failures, four-state on the patched RTL and the ECO netlist with planted failures, views and their planted faults, clock report | `make signoff` |
+| abort latency at most 4 cycles | 3 cycles, 8 of 8 cases, on the patched RTL | `make latency` from the patched copy |
+
+The run record is runs/eco_status.rst, the picture of the new cells runs/eco_status.png,
+and the ECO's figures stand in runs/signoff.csv under the name `flagfish_ckpt_eco`, beside
+release 1.0's rows, which the record check keys by configuration name and figure.
+
+## Release 1.0
+
+Release 1.0 is commit a91832e. Its RTL is that of the freeze (commit a21052c), and its
+layout scripts, constraints and checks are those of commit f3f3adc, whose `make signoff`
+run gives every figure of release 1.0 below.
+
 **Status: SIGNOFF PASS.** One `make signoff THREADS=10` of commit f3f3adc, run in a
 clean clone placed beside the main checkout, built the block from synthesis to GDS, ran
 `signoff run --record` with the locked limits compared, and ran every own check on the
@@ -26,11 +74,7 @@ and the command). The one pending row is the
 project's own cell-count estimate (`planned_cells`), which is not one of the command's
 checks.
 
-## Release 1.0
-
-Release 1.0 is the commit tagged `v1.0`. Its RTL is that of the freeze (commit a21052c),
-and its layout scripts, constraints and checks are those of commit f3f3adc, whose
-`make signoff` run gives every figure below. The commits after it add CI's placement mode
+The commits after f3f3adc up to a91832e add CI's placement mode
 (`PLACE_MODE=quick`, which `make signoff` does not use: every stage script that it runs
 is unchanged), a shared Icarus set-up for the latency, four-state and scan benches
 (scripts/icarus_setup.tcl; those checks and their planted failures passed again on the
@@ -44,9 +88,9 @@ signed-off netlist), two study scripts under runs/studies/, documents and run re
 - `signoff run --release` on the signed-off database, from the sign-off clone: **SIGNOFF
   PASS** with 29 checks passed and runs/signoff.csv compared item by item (18 of 18), in
   26 minutes at 5 jobs.
-- Hand-off: `make views` writes the GDS, the abstract LEF, the netlists with and without
-  supplies, the SPEF, the SDC of `func` and `shift`, and timing models of both modes at SS
-  and FF (doc/integration.rst).
+- Hand-off: `make views-1.0` writes the GDS, the abstract LEF, the netlists with and
+  without supplies, the SPEF, the SDC of `func` and `shift`, and timing models of both
+  modes at SS and FF (doc/integration.rst).
 - Open: see Open items below.
 
 ## RTL freeze
@@ -58,7 +102,7 @@ was sized from the synthesized area at 46% utilization of the free area (45.96% 
 floorplan), and `flow/floorplan.tcl` now takes it as a fixed input, so that no later
 netlist change moves it; `make check-floorplan` fails on any other die.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures come from the `make signoff` run of commit f3f3adc (runs/pass4_f3f3adc.rst,
 runs/signoff.csv), unless the row names another run.
@@ -104,11 +148,13 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test (what CI runs): function checks, flow through placement (without the timing-driven mode), own checks on the placed database |
-| `make signoff` | flow to GDS, `signoff run --record`, and the own checks on the final database; prints time and peak memory |
+| `make ci` | the landing test (what CI runs): function checks of both releases, flow through placement (without the timing-driven mode), own checks on the placed database |
+| `make signoff` | release 1.0 from synthesis to GDS, `signoff run --record` and the own checks on its final database; then release 1.1: the patched copy and its synthesis, the ECO on release 1.0's routed database, `signoff run --record` of the ECO's configuration and the own checks from the patched copy on the ECO's database; prints time and peak memory |
 | `make platform` | run-time copy of the ASAP7 platform without the withdrawn fakeram7_64x256, with a macro Liberty without placeholder energy |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each saves its database in build/flagfish_ckpt/; `grt` also splits scan enable nets that reach over 30 um; `eco` swaps cells on the routed database to their SLVT twins by extracted timing; `final` also streams the GDS |
-| `make views` | hand-off views in build/flagfish_ckpt/views/ (GDS, abstract LEF, SPEF, netlists with and without supplies, SDC and timing models at SS and FF of each mode) and their check |
+| `make views`, `views-1.0` | hand-off views of release 1.1 in build/flagfish_ckpt_eco/views/, and of release 1.0 in build/flagfish_ckpt/views/ (GDS, abstract LEF, SPEF, netlists with and without supplies, SDC and timing models at SS and FF of each mode), each with its check |
+| `make eco-tree`, `eco-synth`, `eco-layout` | release 1.1: the frozen sources copied to build/flagfish_ckpt_eco/tree/ with eco/error_status.patch applied, that copy's synthesis (the reference for equivalence), and the ECO stage on release 1.0's routed database with its GDS |
+| `make eco-function`, `eco-ci` | release 1.1's function checks (`signoff run --only lock,design,bench,coverage,mutants` of signoff/flagfish_ckpt_eco.toml, mutants drawn from the changed modules), and its four-state and latency checks with their planted failures from the patched copy |
 | `make bench`, `function` | `signoff run --only lock,design,bench`, and the same with coverage and mutants |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-exclusion`, `check-floorplan`, `check-slvt`, `check-clocked` | own checks on `CHECK_ODB` (placed database by default); `check-exclusion` reads every netlist, LEF and Liberty file under build/ for the withdrawn `fakeram7_64x256`, which `flow/setup_platform.tcl` leaves out of the run-time platform copy |
@@ -119,16 +165,15 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make test-*` | each own check seen failing on a planted bad input from tests/cases/ |
 
 Stages run again when the content of their inputs changes, not their dates. `build/`
-may be a link to a folder outside the checkout. `make ci` runs its function, flow and
-placed-database checks in three lanes side by side, and places without the placer's
+may be a link to a folder outside the checkout. `make ci` runs four lanes side by side:
+release 1.0's function checks; release 1.1's patched copy with its function checks,
+four-state and latency checks; the flow through placement, without the placer's
 timing-driven mode (`PLACE_MODE=quick`, flow/place_quick.tcl), which none of its checks
-needs; `make signoff` and `make place` run the timing-driven stage. `.ci/run` (`make ci`
-at 8 threads) passed 18 of 18 steps on a fresh clone of commit 97cb430 in 683 s
-(11.4 minutes), against the specification's aim of 20 minutes, while the machine also ran
-the sign-off build's clock tree stage, in 639 s (10.7 minutes) on a fresh clone of
-commit 427022f, and in 588 s (9.8 minutes) on a fresh clone of commit 8f915a2. `make signoff THREADS=10`
-took 2 h 26 min (8,766 s) with a peak of 26.8 GB (detailed route) on a clean clone of commit
-f3f3adc; detailed routing alone took 62 minutes there, and about two hours beside other work.
+needs; and the checks of the placed database. `make signoff` and `make place` run the
+timing-driven stage. `.ci/run` (`make ci` at 8 threads) passed 21 of 21 steps on a fresh
+clone of commit 45c443d in 589 s (9.8 minutes), against the specification's aim of 20
+minutes, while the machine also ran release 1.1's ECO studies; release 1.0's 18 steps
+took 588 s on a fresh clone of commit 8f915a2.
 
 ## Layout of the repository
 
@@ -138,17 +183,46 @@ f3f3adc; detailed routing alone took 62 minutes there, and about two hours besid
 | sim/ | behavioural model of `fakeram7_64x28` (the kit ships an empty stub) |
 | model/, tb/ | reference model, self-checking testbench and the directed abort latency bench |
 | constraints/ | SDC of the `func` and `shift` modes and of the flow |
-| flow/ | platform set-up, synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, final database, hand-off views |
+| flow/ | platform set-up, synthesis, floorplan, power grid, scan, placement, clock tree, routing, SLVT swap stage, final database, hand-off views, release 1.1's ECO (status_eco.tcl, eco_route.tcl) |
 | scripts/ | the project's own checks |
 | tests/cases/ | planted bad inputs for the own checks |
-| signoff/ | sign-off configuration, locked limits, open items |
+| eco/ | release 1.1's patch to the frozen sources |
+| signoff/ | sign-off configurations of both releases, locked limits, open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, records, sign-off record, layout pictures, study scripts (runs/studies/) |
 
 ## Open items
 
-The design is signed off (SIGNOFF PASS, `make signoff` of commit f3f3adc). What stays
-open or unchecked:
+Both releases are signed off (SIGNOFF PASS). What stays open or unchecked in release 1.1:
+
+- The ECO adds 9 cells, one under the plan's estimate of 10 to 30; the goal bounds
+  `cells_added` at 30 and sets no floor, because the estimate is not a limit.
+- Mutant 98 of the control draw (`group_valid & has_checkpoint` stuck at 1 in the
+  staging register's enable, on an unchanged line of the top) survives. It only loads
+  the staging register in extra cycles, and every use of the register reads a value
+  loaded at the same edge with or without it; this was argued, not proved, and 19 of 20
+  control mutants are caught against the bar of 14.
+- The four-state stimulus judges a command's legality from `err_cmd`, so with the flag
+  held it sends no two judged commands on consecutive edges (about 40 judged commands
+  in 400 cycles, against 80 in release 1.0). Clears after a command are still sent.
+- The bench also sends clears of flags that read 0 and clears with both mask bits at 0,
+  which the interface allows, although the core is described as clearing only what it
+  has read set.
+- The ECO's router checked its own 22 nets against the held wiring (0 violations), and
+  the command's DRC sample and routing check passed on the result. Whether the router
+  keeps double spacing to the held clock trunks' non-default rule was not tested apart,
+  because no touched net runs beside one. The scratch session reads the DEF with the two
+  soft placement blockages' `+ SOFT` removed, because `read_def` rejects the DEF that
+  `write_def` wrote (DEFPARS-6543); placement blockages play no part in routing.
+- Power is 20.57 mW against release 1.0's 20.25 mW on the same command. The workload
+  run sets no clear or parity traffic, but the patched bench draws its random numbers in
+  another order, so the run is another stream of the same mix (3,932 cycles against
+  3,954); IR follows the activity.
+- The specification's release 1.1 section is in the interface document in doc/, beside
+  the release 1.0 text, and not in the patch, which carries the RTL, the model, the
+  bench and the four-state script.
+
+Open or unchecked in both releases:
 
 - Size: 74,238 synthesized cells against the requirement's estimate of about 48,000, with
   `PIN_CONTEXTS` at its lowest accepted value (row `planned_cells` in signoff/pending; the
