@@ -273,8 +273,7 @@ write_db $eco_dir/7_final.odb
 write_def $eco_dir/7_final.def
 write_verilog $eco_dir/7_final.v
 
-# layout picture with the new cells highlighted
+# layout picture; runs/studies/eco_picture.py marks the new cells, since select needs the GUI
 set ::env(QT_QPA_PLATFORM) offscreen
-select -type Inst -name eco_* -highlight 0
 save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $eco_dir/7_final.png
 report_usage finish
