@@ -15,7 +15,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 # Own checks read their scripts, cases and RTL from SRC and the final database
 # from LAYOUT_DIR: release 1.0 from the checkout and build/$(TOP), release 1.1
-# from the patched copy and the ECO's folder (see eco-checks below).
+# from the patched copy and the ECO's folder (ECO_CHECKS below).
 SRC ?= .
 LAYOUT_DIR ?= $(BUILD_DIR)
 SRC_RTL := $(addprefix $(SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SRC)/design.json))

@@ -172,8 +172,9 @@ timing-driven mode (`PLACE_MODE=quick`, flow/place_quick.tcl), which none of its
 needs; and the checks of the placed database. `make signoff` and `make place` run the
 timing-driven stage. `.ci/run` (`make ci` at 8 threads) passed 21 of 21 steps on a fresh
 clone of commit 45c443d in 589 s (9.8 minutes), against the specification's aim of 20
-minutes, while the machine also ran release 1.1's ECO studies; release 1.0's 18 steps
-took 588 s on a fresh clone of commit 8f915a2.
+minutes, while the machine also ran release 1.1's ECO studies, and on a fresh clone of
+commit 78a6a81 in 766 s (12.8 minutes) beside the sign-off build's detailed route at 10
+threads; release 1.0's 18 steps took 588 s on a fresh clone of commit 8f915a2.
 
 ## Layout of the repository
 
