@@ -263,7 +263,7 @@ order. Shift runs at 100 MHz with ``scan_en`` at 1 and ``rst_n`` held at 1.
 Hand-off views
 --------------
 
-``make views`` writes every view of the final database into
+``make views-1.0`` writes every view of release 1.0's final database into
 build/flagfish_ckpt/views/ and then checks them. Times are in ps and
 capacitances in fF, the units of the kit's Liberty.
 
@@ -338,7 +338,7 @@ and a hold arc on ``scan_en``, which reaches the clock gates' test enables, and
 are otherwise the same arcs, because the kit's scan flop checks D and SI
 whatever SE holds.
 
-The check of ``make views`` fails on any of the following:
+The check of the views fails on any of the following:
 
 - An abstract pin that differs from its port in direction, use or box, a port
   missing from the abstract, or an obstruction over the notch.
@@ -509,6 +509,10 @@ beyond what they state:
   cells, with ``PIN_CONTEXTS`` at 4; the project keeps this open.
 - No layout-level ATPG or fault grading was run; scan is checked by shifting
   every chain of the final netlist.
+- In release 1.1 the ECO's own router checked the 22 rerouted nets against the
+  held wiring, and the command's DRC sample and routing check passed on the
+  result; spacing to the clock trunks' non-default rule was not tested apart,
+  because no rerouted net runs beside a trunk.
 
 Release 1.1
 -----------

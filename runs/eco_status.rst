@@ -14,11 +14,35 @@ added and moved and the nets rerouted.
 
 The run of record is one ``make signoff THREADS=10`` of commit deb2219 in a
 clean clone beside the main checkout, with build/ linked to a folder outside
-it. It built release 1.0 from synthesis to GDS, signed it off, and then built
-and signed off the ECO on that database. That run had not finished when this record was first written; the figures
-below come from the same scripts run in the main checkout's build, whose
-release 1.0 database is a copy of the f3f3adc sign-off build, with the ECO
-stage, its sign-off run and its own checks made there.
+it. It built release 1.0 from synthesis to GDS and signed it off, then built
+and signed off the ECO on that database, and ran every own check on both
+final databases: ``signoff: 36 passed, 0 failed`` in 2 h 41 min (9,664 s),
+with a peak of 26.6 GB in release 1.0's detailed route. Release 1.0 came out
+with the figures of its own run of record (commit f3f3adc) and left
+runs/signoff.csv unchanged; the ECO's rows that the run recorded equal those
+of the trials in the main checkout's build, and so does every figure below.
+
+.. list-table:: Steps of the run of record
+   :header-rows: 1
+
+   * - step
+     - time
+   * - release 1.0, synthesis to GDS (place 17.6 min, clock tree 6.0, global
+       route 8.5, detailed route 65.5, SLVT stage 2.8)
+     - 6,402 s
+   * - release 1.1: patched copy and its synthesis, beside release 1.0's
+       sign-off run
+     - 296 s
+   * - release 1.1: ECO stage and its GDS, beside the same run
+     - 385 s
+   * - release 1.0: ``signoff run --record``
+     - 946 s
+   * - release 1.1: ``signoff run --record``, beside release 1.0's own checks
+     - 790 s
+   * - own checks of release 1.0, 15 steps
+     - 1,344 s in all
+   * - own checks of release 1.1, 16 steps
+     - 1,526 s in all
 
 The edit
 --------
@@ -108,29 +132,25 @@ written out as wire-encoder calls and replayed onto the edited database in a
 session of its own, which then compares a checksum of every net's shapes with
 the route session's.
 
-::
+The ECO stage's own lines in the run of record (build/flagfish_ckpt_eco/8_*.log),
+each session timed by ``/usr/bin/time`` as well::
 
    eco: cmd hold term takes net9881, 3.4 um from its register
    eco: parity hold term takes net9891, 2.2 um from its register
-   eco cell eco_clear_low AND3x1_ASAP7_75t_L at 147.528 29.700
-   eco cell eco_clear_high NOR2x1_ASAP7_75t_L at 147.204 28.890
-   eco cell eco_clear NAND2x1_ASAP7_75t_L at 147.204 29.700
-   eco cell eco_cmd_clear NOR2x1_ASAP7_75t_L at 146.232 30.780
-   eco cell eco_cmd_hold NOR3x1_ASAP7_75t_L at 146.394 30.510
-   eco cell eco_cmd_next AO21x1_ASAP7_75t_L at 146.340 30.240
-   eco cell eco_parity_clear NOR2x1_ASAP7_75t_L at 147.204 30.240
-   eco cell eco_parity_hold NOR3x1_ASAP7_75t_L at 134.946 3.780
-   eco cell eco_parity_next OR2x2_ASAP7_75t_L at 134.622 3.510
    eco: 9 cells added, 0 removed apart from fill, 0 moved, 22 nets to route
-   eco edit: 8 s, peak memory 0.59 GB
-   eco extract: 66 s, peak memory 0.55 GB
-   eco finish: 124 s, peak memory 3.03 GB
-   eco_route held nets made special: 41.0 s, peak memory 1.31 GB
+   eco edit: 9 s, peak memory 0.59 GB
+   eco_route held nets made special: 43.7 s, peak memory 1.31 GB
    eco_route: 22 nets routed, 389.74 um of wire, 709 vias, 0 DRC violations
-   eco_route route: 163.6 s, peak memory 5.41 GB
+   eco_route route: 170.9 s, peak memory 5.88 GB
    eco_route: 76947 nets compared, 0 differ from the route session
    eco_route: 22 nets rerouted, 389.74 um of wire, 709 vias added
-   eco_route splice: 23.9 s, peak memory 0.69 GB
+   eco_route splice: 31.6 s, peak memory 0.69 GB
+   eco extract: 50 s, peak memory 0.55 GB
+   eco finish: 103 s, peak memory 3.03 GB
+   eco stage: 369 s, peak memory 6024 MB
+
+The whole stage took 6 minutes and at most 6.0 GB, against about an hour and
+25 GB for a detailed route of the block.
 
 Timing, before and after
 ------------------------
@@ -212,23 +232,26 @@ same mix (3,932 cycles against 3,954), which accounts for the 1.6% in power.
 Sign-off
 --------
 
-::
+Lines of the ECO's ``signoff run --record`` in the run of record::
 
-   PASS  equiv        6 of 6 items passed, 149 s
-   PASS  frozen       6 of 6 items passed, 288 s
-   PASS  slack        36 of 36 items passed, 352 s
-   PASS  routing      6 of 6 items passed, 749 s
-   PASS  gatesim      24 of 24 items passed, 776 s
-   PASS  mutants      10 of 10 items passed, 796 s
-   PASS  ir           2 of 2 items passed, 863 s
-   PASS  drc          3 of 3 items passed, 944 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 151 s
+   PASS  mutants      10 of 10 items passed, 220 s
+   PASS  frozen       6 of 6 items passed, 300 s
+   PASS  slack        36 of 36 items passed, 315 s
+   PASS  gatesim      24 of 24 items passed, 372 s
+   PASS  ir           2 of 2 items passed, 611 s
+   PASS  routing      6 of 6 items passed, 679 s
+   PASS  drc          3 of 3 items passed, 774 s
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF PASS flagfish_ckpt_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The frozen figures were cells_added 9, cells_removed 0, cells_resized 0,
 cells_moved 0 and nets_rerouted 22. ``signoff run --release`` of the same
-configuration on the same database ended SIGNOFF PASS with 30 checks passed
-and the record compared 18 of 18, in 26 minutes at 5 jobs.
+configuration on the clone's ECO database, with its own output folder, ended
+SIGNOFF PASS with 30 checks passed and the record compared 18 of 18, in 25
+minutes at 5 jobs; its first 16 minutes ran beside the end of the sign-off
+run.
 
 The frozen check compared the ECO's final database with release 1.0's
 (``start`` under ``[frozen]``) and kept ports, pins, pin order, outline, clock
@@ -240,22 +263,22 @@ the bound is now 22, the length of the touched list.
 
 The own checks ran from the patched copy on the ECO's database::
 
-   eco:latency passed in 1 s
-   eco:test-latency passed in 3 s
-   eco:check-exclusion passed in 11 s
-   eco:check-floorplan passed in 14 s
-   eco:check-slvt passed in 4 s
-   eco:check-clocked passed in 66 s
-   eco:scan-sim passed in 129 s
-   eco:test-scan-sim passed in 155 s
-   eco:test-scan-order passed in 132 s
-   eco:xprop passed in 10 s
-   eco:xprop-final passed in 82 s
-   eco:test-xprop passed in 5 s
-   eco:test-xprop-final passed in 42 s
-   eco:views passed in 427 s
-   eco:test-views passed in 59 s
-   eco:clock-report passed in 84 s
+   signoff step eco:latency passed in 2 s
+   signoff step eco:test-latency passed in 3 s
+   signoff step eco:check-exclusion passed in 11 s
+   signoff step eco:check-floorplan passed in 15 s
+   signoff step eco:check-slvt passed in 5 s
+   signoff step eco:check-clocked passed in 73 s
+   signoff step eco:scan-sim passed in 176 s
+   signoff step eco:test-scan-sim passed in 186 s
+   signoff step eco:test-scan-order passed in 164 s
+   signoff step eco:xprop passed in 11 s
+   signoff step eco:xprop-final passed in 110 s
+   signoff step eco:test-xprop passed in 4 s
+   signoff step eco:test-xprop-final passed in 39 s
+   signoff step eco:layout-views passed in 546 s
+   signoff step eco:test-views passed in 76 s
+   signoff step eco:clock-report passed in 105 s
 
 Picture
 -------

@@ -26,14 +26,23 @@ nine cells by query and routes only the 22 nets it touched while every other net
 its wiring. It is signed off under its own configuration, signoff/flagfish_ckpt_eco.toml,
 with the same locked limits, a frozen table and its own goals.
 
-**Status: SIGNOFF PASS for the ECO** (`signoff run --record` of
-signoff/flagfish_ckpt_eco.toml: 29 checks passed, frozen check and goals included; all 16
-own checks passed from the patched copy), on the main checkout's build, whose release 1.0
-database is a copy of the f3f3adc sign-off build and whose ECO was made by the scripts of
-commit deb2219. `signoff run --release` of the same configuration on that database:
-**SIGNOFF PASS**, 30 checks, runs/signoff.csv compared 18 of 18, in 26 minutes at 5 jobs.
-The clean-clone `make signoff` of commit deb2219, which builds and signs off both releases
-in one run, had not finished when this was written.
+**Status: SIGNOFF PASS for both releases.** One `make signoff THREADS=10` of commit
+deb2219, run in a clean clone placed beside the main checkout, built release 1.0 from
+synthesis to GDS and signed it off, then applied the patch, synthesized the patched RTL,
+ran the ECO on release 1.0's routed database and signed that off, in 2 h 41 min (9,664 s)
+with a peak of 26.6 GB (runs/eco_status.rst). Both configurations ended **SIGNOFF PASS**
+with the lock compared: release 1.0 with 28 checks passed and its figures in
+runs/signoff.csv unchanged, the ECO with 29, its frozen check and goals included. Every
+own check passed on both final databases, release 1.1's from the patched copy
+(`signoff: 36 passed, 0 failed`). `signoff run --release` of
+signoff/flagfish_ckpt_eco.toml on the clone's ECO database: **SIGNOFF PASS** with 30
+checks passed and runs/signoff.csv compared item by item (18 of 18), in 25 minutes at 5
+jobs. The figures below come from the ECO's sign-off run in that clone unless the row
+names another run.
+
+The commits after deb2219 add the run record, documents and the picture script, and
+commit 78a6a81 takes out of the ECO's finish step a `select` command that printed only
+that it needs the GUI; the stage was not run again after it.
 
 | target | release 1.1 | run |
 |---|---|---|
@@ -59,7 +68,8 @@ release 1.0's rows, which the record check keys by configuration name and figure
 
 Release 1.0 is commit a91832e. Its RTL is that of the freeze (commit a21052c), and its
 layout scripts, constraints and checks are those of commit f3f3adc, whose `make signoff`
-run gives every figure of release 1.0 below.
+run gives every figure of release 1.0 below. The `make signoff` run of commit deb2219
+rebuilt it with the same figures.
 
 **Status: SIGNOFF PASS.** One `make signoff THREADS=10` of commit f3f3adc, run in a
 clean clone placed beside the main checkout, built the block from synthesis to GDS, ran
@@ -126,7 +136,7 @@ runs/signoff.csv), unless the row names another run.
 | every register clocked in both modes | 5,918 of 5,918 register clock pins in `func` and `shift` | `make check-clocked` on the final database |
 | scan shift through every chain | 8 of 8 chains shift on the final netlist with every register in its listed place (738 or 739 registers, 5,908 in all) | `make scan-sim` |
 | no unknown control output after reset (four-state) | RTL and final netlist pass, 6 of 6 runs each (seeds 1 to 3, idle inputs at x and at 0, resets in mid-traffic, retire offers held waiting while `ret_ready` is 0) | `make xprop`, `make xprop-final` |
-| hand-off views | GDS, LEF (cut back to the L), SPEF, netlists, SDC of both modes, timing models of both modes at SS and FF; own check passes, and reports each of its nine planted faults (12 expected lines) | `make views`, `make test-views` |
+| hand-off views | GDS, LEF (cut back to the L), SPEF, netlists, SDC of both modes, timing models of both modes at SS and FF; own check passes, and reports each of its nine planted faults (12 expected lines) | `make views-1.0`, `make test-views` |
 | clock tree | insertion at SS 281.0 to 325.3 ps at the registers and 308.7 to 319.2 ps at the macros; spread within each gated branch 2.2 to 14.8 ps, over the free tree 39.6 ps; port registers within 22.0 ps of their mean (limit 55.6 ps, sign-off clock check) | `make clock-report` |
 | about 48,000 cells (estimate) | 74,238 synthesized cells with the ten macros at `PIN_CONTEXTS` = 4 (the command's `synth_cells` counts 74,228 without them), 1.55 times the estimate (open, see below); 77,039 cells in the final database | `make synth`, runs/synthesis.rst |
 | bench coverage 90% lines and branches | 100% of lines (419) and branches (127) | sign-off run |
