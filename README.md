@@ -51,7 +51,7 @@ that it needs the GUI; the stage was not run again after it.
 | cells moved 0 | 0 | goal `cells_moved` |
 | nets rerouted equal to the ECO's touched list | 22 of 22 (13 existing, 9 new); the other 76,925 nets compared unchanged with release 1.0's wiring | goal `nets_rerouted`, ECO stage |
 | logic equal to the patched RTL's synthesis | equivalence passed, register by register | sign-off run, `equiv` |
-| 900 MHz at SS, no negative slack | `func` SS +12.8 ps, TT +243.9 ps, FF +332.1 ps; `shift` SS +4,451.2 ps; the same as release 1.0 within 0.1 ps, with no SLVT repair | sign-off run |
+| 900 MHz at SS, no negative slack | `func` SS +12.8 ps, TT +243.9 ps, FF +332.1 ps; `shift` SS +4,451.2 ps; within 0.2 ps of release 1.0 at every corner, with no SLVT repair | sign-off run |
 | hold at SS and FF | +24.3 ps at SS, +16.1 ps at TT, +7.9 ps at FF, as in release 1.0 | same |
 | slew, capacitance | no pin over; worst slew 308.4 ps at SS, 19.7 fF | same |
 | static IR within 3% per rail | VDD 0.508%, VSS 0.380% at 20.57 mW at TT (estimates, from the patched bench's workload run) | same |
