@@ -184,7 +184,8 @@ timing-driven stage. `.ci/run` (`make ci` at 8 threads) passed 21 of 21 steps on
 clone of commit 45c443d in 589 s (9.8 minutes), against the specification's aim of 20
 minutes, while the machine also ran release 1.1's ECO studies, and on a fresh clone of
 commit 78a6a81 in 766 s (12.8 minutes) beside the sign-off build's detailed route at 10
-threads; release 1.0's 18 steps took 588 s on a fresh clone of commit 8f915a2.
+threads, and on a fresh clone of commit 9ca3dd6 in 569 s (9.5 minutes) on an otherwise
+idle machine; release 1.0's 18 steps took 588 s on a fresh clone of commit 8f915a2.
 
 ## Layout of the repository
 
