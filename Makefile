@@ -11,18 +11,23 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The delivered sources are the frozen ones with the patches in eco/ applied in
+# order, in a copy under build/. Synthesis and the own checks read their RTL,
+# scripts and cases from that copy (SRC), and the final database from LAYOUT_DIR.
+# The copy leaves out the exclusion check's planted netlist, which would
+# otherwise fail that check on build/.
+PATCHED_DIR := $(REPO)/build/$(TOP)_patched
+TREE := $(PATCHED_DIR)/tree
+PATCHES := eco/error_status.patch eco/queued_abort.patch
+TREE_SOURCES := design.json rtl tb model sim constraints scripts tests
 
-# Own checks read their scripts, cases and RTL from SRC and the final database
-# from LAYOUT_DIR: release 1.0 from the checkout and build/$(TOP), release 1.1
-# from the patched copy and the ECO's folder (ECO_CHECKS below).
-SRC ?= .
+SRC ?= $(TREE)
 LAYOUT_DIR ?= $(BUILD_DIR)
-SRC_RTL := $(addprefix $(SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SRC)/design.json))
+SRC_RTL = $(addprefix $(SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SRC)/design.json))
 SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/common.tcl
 
-.PHONY: eco-tree eco-synth eco-layout eco-signoff-run eco-function eco-ci views-1.0 layout-views all platform synth floorplan pdn place cts grt route eco final check-exclusion test-exclusion check-floorplan test-floorplan \
+.PHONY: tree all platform synth floorplan pdn place cts grt route eco final check-exclusion test-exclusion check-floorplan test-floorplan \
 	check-slvt test-slvt check-clocked test-clocked test-place-stops views test-views scan-sim test-scan-sim test-scan-order xprop xprop-final test-xprop test-xprop-final latency test-latency clock-report test-sdc bench signoff signoff-run signoff-steps function early ci clean FORCE
 
 all: place
@@ -41,12 +46,31 @@ $(PLATFORM_DIR)/.done: $(REPO)/build/platform.inputs
 
 platform: $(PLATFORM_DIR)/.done
 
-# synthesis
-$(BUILD_DIR)/synth.inputs: FORCE
-	$(call STAMP,$(RTL) flow/synth.tcl)
+# patched copy of the frozen sources, and its design file for the sign-off command
+$(PATCHED_DIR)/tree.inputs: FORCE
+	$(call STAMP,$(PATCHES) $(shell find $(TREE_SOURCES) -type f | sort))
+
+$(TREE)/.done: $(PATCHED_DIR)/tree.inputs
+	rm -rf $(TREE) && mkdir -p $(TREE)
+	cp -r $(TREE_SOURCES) $(TREE)/
+	rm -r $(TREE)/tests/cases/exclusion
+	for patch in $(PATCHES); do patch -d $(TREE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2]; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(TREE)/design.json build/$(TOP)_patched/tree/ $(PATCHED_DIR)/design.json
+	touch $@
+
+tree: $(TREE)/.done
+
+# synthesis of the patched copy
+$(BUILD_DIR)/synth.inputs: $(TREE)/.done FORCE
+	$(call STAMP,$(SRC_RTL) flow/synth.tcl)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.inputs $(PLATFORM_DIR)/.done
-	yosys -c flow/synth.tcl > $(BUILD_DIR)/1_synth.log 2>&1 || (tail -30 $(BUILD_DIR)/1_synth.log; exit 1)
+	REPO=$(TREE) yosys -c flow/synth.tcl > $(BUILD_DIR)/1_synth.log 2>&1 || (tail -30 $(BUILD_DIR)/1_synth.log; exit 1)
 
 synth: $(BUILD_DIR)/1_synth.v
 
@@ -160,12 +184,11 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP).spef
 	BUILD_DIR=$(LAYOUT_DIR) VIEWS_STEP=sdc VIEWS_MODE=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || (tail -30 $(VIEWS_DIR)/sdc_$*.log; exit 1)
 
-# make views gives release 1.1's views from the ECO's database, views-1.0 those of release 1.0
-layout-views: $(VIEWS)
+views: $(TREE)/.done $(VIEWS)
 	BUILD_DIR=$(LAYOUT_DIR) VIEWS_STEP=check $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/check.log 2>&1; status=$$?; \
 	  grep -E "^(FAIL|views)" $(VIEWS_DIR)/check.log; exit $$status
 
-test-views: $(VIEWS)
+test-views: $(TREE)/.done $(VIEWS)
 	tclsh $(SRC)/tests/cases/views/damage.tcl $(VIEWS_DIR) $(TOP) $(LAYOUT_DIR)/views_bad
 	BUILD_DIR=$(LAYOUT_DIR) VIEWS_CHECK_DIR=$(LAYOUT_DIR)/views_bad VIEWS_STEP=check $(OPENROAD) flow/views.tcl \
 	  > $(LAYOUT_DIR)/views_bad.log 2>&1; test $$? -ne 0
@@ -175,13 +198,13 @@ test-views: $(VIEWS)
 # own checks, each also seen to fail on a planted bad input; CHECK_ODB names the database
 CHECK_ODB ?= $(BUILD_DIR)/4_place.odb
 
-check-exclusion: $(BUILD_DIR)/4_place.odb
+check-exclusion: $(TREE)/.done $(BUILD_DIR)/4_place.odb
 	tclsh $(SRC)/scripts/check_exclusion.tcl build
 
 test-exclusion:
 	tclsh scripts/check_exclusion.tcl tests/cases/exclusion; test $$? -eq 1
 
-check-floorplan: $(CHECK_ODB)
+check-floorplan: $(TREE)/.done $(CHECK_ODB)
 	FLOORPLAN_ODB=$(CHECK_ODB) SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) $(SRC)/scripts/check_floorplan.tcl \
 	  > $(LAYOUT_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E "^(FAIL|floorplan)" $(LAYOUT_DIR)/check_floorplan.log; exit $$status
@@ -203,7 +226,7 @@ test-place-stops: $(BUILD_DIR)/4_place.odb
 	  { echo "missing: $$line"; exit 1; }; done < tests/cases/place_stops/expected.txt
 
 # every register clocked in both modes
-check-clocked: $(CHECK_ODB)
+check-clocked: $(TREE)/.done $(CHECK_ODB)
 	for mode in func shift; do \
 	  CLOCKED_ODB=$(CHECK_ODB) CLOCKED_SDC=$(SRC)/constraints/$(TOP)_$$mode.sdc $(OPENROAD) $(SRC)/scripts/check_clocked.tcl \
 	    > $(LAYOUT_DIR)/check_clocked_$$mode.log 2>&1; status=$$?; \
@@ -215,14 +238,14 @@ test-clocked: $(CHECK_ODB)
 	  > $(BUILD_DIR)/check_clocked_bad.log 2>&1; test $$? -ne 0
 	grep -F "without a clock" $(BUILD_DIR)/check_clocked_bad.log
 
-check-slvt: $(CHECK_ODB)
+check-slvt: $(TREE)/.done $(CHECK_ODB)
 	$(OPENROAD) -db $(CHECK_ODB) $(SRC)/scripts/slvt_share.tcl
 
 test-slvt:
 	tclsh scripts/slvt_share.tcl tests/cases/slvt_share/mostly_slvt.v; test $$? -eq 1
 
 # clock insertion delay and spread by branch on the final database, from the views' extraction
-clock-report: $(LAYOUT_DIR)/7_final.odb $(VIEWS_DIR)/$(TOP).spef
+clock-report: $(TREE)/.done $(LAYOUT_DIR)/7_final.odb $(VIEWS_DIR)/$(TOP).spef
 	CLOCK_ODB=$(LAYOUT_DIR)/7_final.odb CLOCK_SPEF=$(VIEWS_DIR)/$(TOP).spef $(OPENROAD) $(SRC)/scripts/clock_report.tcl \
 	  > $(LAYOUT_DIR)/clock_report.log 2>&1; status=$$?; grep -E "^(clock|Error)" $(LAYOUT_DIR)/clock_report.log; exit $$status
 
@@ -230,16 +253,16 @@ clock-report: $(LAYOUT_DIR)/7_final.odb $(VIEWS_DIR)/$(TOP).spef
 SCAN_NETLIST ?= $(LAYOUT_DIR)/7_final.v
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 
-scan-sim: $(LAYOUT_DIR)/7_final.odb
+scan-sim: $(TREE)/.done $(LAYOUT_DIR)/7_final.odb
 	tclsh $(SRC)/scripts/scan_shift_sim.tcl -work $(LAYOUT_DIR)/scan_sim $(SCAN_NETLIST) $(SCAN_CHAINS)
 
-test-scan-sim: $(LAYOUT_DIR)/7_final.odb
+test-scan-sim: $(TREE)/.done $(LAYOUT_DIR)/7_final.odb
 	tclsh $(SRC)/tests/cases/scan_shift/break_chain.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(LAYOUT_DIR)/scan_bad/broken.v
 	tclsh $(SRC)/scripts/scan_shift_sim.tcl -work $(LAYOUT_DIR)/scan_bad $(LAYOUT_DIR)/scan_bad/broken.v $(SCAN_CHAINS) \
 	  > $(LAYOUT_DIR)/scan_bad.log; status=$$?; cat $(LAYOUT_DIR)/scan_bad.log; test $$status -eq 1
 	grep -E "^chain 3 .* FAIL$$" $(LAYOUT_DIR)/scan_bad.log
 
-test-scan-order: $(LAYOUT_DIR)/7_final.odb
+test-scan-order: $(TREE)/.done $(LAYOUT_DIR)/7_final.odb
 	tclsh $(SRC)/tests/cases/scan_shift/swap_registers.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(LAYOUT_DIR)/scan_swap/swapped.v
 	tclsh $(SRC)/scripts/scan_shift_sim.tcl -work $(LAYOUT_DIR)/scan_swap $(LAYOUT_DIR)/scan_swap/swapped.v $(SCAN_CHAINS) \
 	  > $(LAYOUT_DIR)/scan_swap.log; status=$$?; cat $(LAYOUT_DIR)/scan_swap.log; test $$status -eq 1
@@ -248,20 +271,20 @@ test-scan-order: $(LAYOUT_DIR)/7_final.odb
 
 XPROP_SEEDS ?= 1,2,3
 
-xprop:
+xprop: $(TREE)/.done
 	tclsh $(SRC)/scripts/xprop_sim.tcl -work $(LAYOUT_DIR)/xprop_rtl -seeds $(XPROP_SEEDS) $(SRC_RTL)
 
-xprop-final: $(LAYOUT_DIR)/7_final.odb
+xprop-final: $(TREE)/.done $(LAYOUT_DIR)/7_final.odb
 	tclsh $(SRC)/scripts/xprop_sim.tcl -work $(LAYOUT_DIR)/xprop_final -seeds $(XPROP_SEEDS) $(SCAN_NETLIST)
 
-test-xprop-final: $(LAYOUT_DIR)/7_final.odb
+test-xprop-final: $(TREE)/.done $(LAYOUT_DIR)/7_final.odb
 	tclsh $(SRC)/tests/cases/xprop/cut_netlist_reset.tcl $(SCAN_NETLIST) $(LAYOUT_DIR)/xprop_final_bad/7_final_cut.v
 	tclsh $(SRC)/scripts/xprop_sim.tcl -work $(LAYOUT_DIR)/xprop_final_bad -seeds 1 -idle x -cycles 100 \
 	  $(LAYOUT_DIR)/xprop_final_bad/7_final_cut.v > $(LAYOUT_DIR)/xprop_final_bad.log; \
 	  status=$$?; cat $(LAYOUT_DIR)/xprop_final_bad.log; test $$status -eq 1
 	grep -E "^FAIL xprop: [a-z_]+ is x in cycle" $(LAYOUT_DIR)/xprop_final_bad.log
 
-test-xprop:
+test-xprop: $(TREE)/.done
 	tclsh $(SRC)/tests/cases/xprop/drop_reset.tcl $(LAYOUT_DIR)/xprop_bad
 	tclsh $(SRC)/scripts/xprop_sim.tcl -work $(LAYOUT_DIR)/xprop_bad \
 	  $(patsubst $(SRC)/rtl/free_list.sv,$(LAYOUT_DIR)/xprop_bad/free_list.sv,$(SRC_RTL)) > $(LAYOUT_DIR)/xprop_bad.log; \
@@ -269,11 +292,11 @@ test-xprop:
 	grep -E "^FAIL xprop: [a-z_]+ is x in cycle" $(LAYOUT_DIR)/xprop_bad.log
 
 # abort to first renamed group for every abort kind, with and without a group in stage R
-latency:
+latency: $(TREE)/.done
 	tclsh $(SRC)/scripts/abort_latency.tcl -work $(LAYOUT_DIR)/latency $(SRC_RTL)
 
 # renaming held one, two and thirty more cycles after a restore
-test-latency:
+test-latency: $(TREE)/.done
 	rm -f $(LAYOUT_DIR)/latency_bad.log
 	for stages in 1 2 30; do \
 	  tclsh $(SRC)/tests/cases/latency/late_restore.tcl $$stages $(LAYOUT_DIR)/latency_bad_$$stages || exit 1; \
@@ -285,88 +308,14 @@ test-latency:
 	while read -r line; do grep -qF -- "$$line" $(LAYOUT_DIR)/latency_bad.log || \
 	  { echo "missing: $$line"; exit 1; }; done < $(SRC)/tests/cases/latency/expected.txt
 
-# Release 1.1: the error-status change as an ECO on the routed database of
-# release 1.0. The patch in eco/ applies to a copy of the frozen sources, whose
-# synthesis is the reference for equivalence; the ECO's own checks run from it.
-# The copy leaves out the exclusion check's planted netlist, which would
-# otherwise fail that check on build/.
-ECO_DIR := $(REPO)/build/$(TOP)_eco
-ECO_TREE := $(ECO_DIR)/tree
-ECO_PATCH := eco/error_status.patch
-ECO_SOURCES := design.json rtl tb model sim constraints scripts tests
-
-$(ECO_DIR)/tree.inputs: FORCE
-	$(call STAMP,$(ECO_PATCH) $(shell find $(ECO_SOURCES) -type f | sort))
-
-$(ECO_TREE)/.done: $(ECO_DIR)/tree.inputs
-	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
-	cp -r $(ECO_SOURCES) $(ECO_TREE)/
-	rm -r $(ECO_TREE)/tests/cases/exclusion
-	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2]; \
-	  design["files"] = [prefix + name for name in design["files"]]; \
-	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	  design["spec"] = "doc/interface.rst"; json.dump(design, open(sys.argv[3], "w"), indent=2)' \
-	  $(ECO_TREE)/design.json build/$(TOP)_eco/tree/ $(ECO_DIR)/design.json
-	touch $@
-
-eco-tree: $(ECO_TREE)/.done
-
-$(ECO_DIR)/synth.inputs: FORCE
-	$(call STAMP,flow/synth.tcl)
-
-$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.inputs $(ECO_TREE)/.done $(PLATFORM_DIR)/.done
-	REPO=$(ECO_TREE) BUILD_DIR=$(ECO_DIR) yosys -c flow/synth.tcl > $(ECO_DIR)/1_synth.log 2>&1 || \
-	  (tail -30 $(ECO_DIR)/1_synth.log; exit 1)
-
-eco-synth: $(ECO_DIR)/1_synth.v
-
-# edit by query, route the touched nets alone, extract, then time, repair and fill
-$(ECO_DIR)/eco.inputs: FORCE
-	$(call STAMP,flow/status_eco.tcl flow/eco_route.tcl $(COMMON) $(SDC))
-
-$(ECO_DIR)/7_final.odb: $(ECO_DIR)/eco.inputs $(BUILD_DIR)/7_final.odb
-	@start=$$(date +%s); for step in edit route splice extract finish; do \
-	  case $$step in route|splice) script=flow/eco_route.tcl;; *) script=flow/status_eco.tcl;; esac; \
-	  ECO_DIR=$(ECO_DIR) ECO_STEP=$$step ECO_ROUTE_STEP=$$step /usr/bin/time -v -o $(ECO_DIR)/8_$$step.time \
-	    $(OPENROAD) $$script > $(ECO_DIR)/8_$$step.log 2>&1 || { tail -30 $(ECO_DIR)/8_$$step.log; exit 1; }; \
-	  grep -E "^eco" $(ECO_DIR)/8_$$step.log; \
-	done; \
-	peak=$$(grep -h "Maximum resident" $(ECO_DIR)/8_*.time | awk '{ if ($$NF > peak) peak = $$NF } END { print peak }'); \
-	echo "eco stage: $$(( $$(date +%s) - start )) s, peak memory $$(( peak / 1024 )) MB"
-	cp $(BUILD_DIR)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
-
-eco-layout: $(ECO_DIR)/7_final.odb $(ECO_DIR)/7_final.gds
-
-# the own checks of release 1.1, from the patched copy on the ECO's database
-ECO_CHECKS := latency test-latency check-exclusion check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
-	test-scan-order xprop xprop-final test-xprop test-xprop-final layout-views test-views clock-report
-ECO_MAKE = $(MAKE) --no-print-directory SRC=$(ECO_TREE) LAYOUT_DIR=$(ECO_DIR) CHECK_ODB=$(ECO_DIR)/7_final.odb
-
-views: $(ECO_TREE)/.done
-	$(ECO_MAKE) layout-views
-
-views-1.0:
-	$(MAKE) --no-print-directory layout-views
-
-eco-signoff-run: $(ECO_DIR)/1_synth.v $(ECO_DIR)/7_final.odb $(ECO_DIR)/7_final.gds
-	signoff run signoff/$(TOP)_eco.toml --record -j $(THREADS)
-
-# the function checks of release 1.1, for CI
-eco-function: $(ECO_TREE)/.done
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/eco_function
-
-eco-ci: $(ECO_TREE)/.done
-	$(ECO_MAKE) xprop test-xprop latency test-latency
-
 # sign-off command
-bench:
+bench: $(TREE)/.done
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
-function:
+function: $(TREE)/.done
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
-early: $(BUILD_DIR)/4_place.odb
+early: $(TREE)/.done $(BUILD_DIR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/4_place.odb
 
 # the landing test: the function checks, the flow through placement and the own checks
@@ -374,11 +323,10 @@ early: $(BUILD_DIR)/4_place.odb
 # database side by side once it is written. Each step logs to build/ci.
 # CI places without the timing-driven mode (PLACE_MODE=quick), which none of
 # its checks needs.
-CI_FUNCTION_STEPS := function xprop test-xprop latency test-latency test-exclusion test-slvt
+CI_FUNCTION_STEPS := tree function xprop test-xprop latency test-latency test-exclusion test-slvt
 CI_FLOW_STEPS := platform place
 CI_PLACED_STEPS := check-exclusion test-sdc test-place-stops early check-floorplan test-floorplan check-slvt \
 	check-clocked test-clocked
-CI_ECO_STEPS := eco-tree eco-function eco-ci
 CI_DIR := $(REPO)/build/ci
 
 ci:
@@ -387,28 +335,24 @@ ci:
 	  if $(MAKE) --no-print-directory PLACE_MODE=quick $$1 > $(CI_DIR)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  echo "ci step $$1 $$result in $$(( $$(date +%s) - start )) s" | tee $(CI_DIR)/$$1.result; }; \
 	( for name in $(CI_FUNCTION_STEPS); do step $$name; done ) & \
-	( for name in $(CI_ECO_STEPS); do step $$name; done ) & \
 	( for name in $(CI_FLOW_STEPS); do step $$name; done; \
 	  if grep -q passed $(CI_DIR)/place.result; then \
 	    for name in $(CI_PLACED_STEPS); do step $$name & done; wait; \
 	  fi ) & \
 	wait; \
 	pass=0; fail=0; \
-	for name in $(CI_FUNCTION_STEPS) $(CI_ECO_STEPS) $(CI_FLOW_STEPS) $(CI_PLACED_STEPS); do \
+	for name in $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_PLACED_STEPS); do \
 	  if grep -qs passed $(CI_DIR)/$$name.result; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "ci step $$name failed or did not run, last lines of its log:"; \
 	    tail -20 $(CI_DIR)/$$name.log 2>/dev/null; fi; \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
 
-# The sign-off run: release 1.0 from synthesis to GDS, the command with its
-# record and the own checks on its final database; then release 1.1, the ECO
-# on that database, with its own configuration and the own checks from the
-# patched copy. Every step runs, and the run fails if any did. The ECO's
-# synthesis and layout run beside release 1.0's sign-off, and its own checks
-# beside release 1.0's; the two recording runs of the command never overlap.
+# The sign-off run: the patched copy from synthesis to GDS, then the command
+# with its record beside the own checks on the final database. Every step runs,
+# and the run fails if any did.
 SIGNOFF_CHECKS := latency check-exclusion check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
-	test-scan-order xprop xprop-final test-xprop test-xprop-final layout-views test-views clock-report
+	test-scan-order xprop xprop-final test-xprop test-xprop-final views test-views clock-report
 
 signoff-run: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 	signoff run signoff/$(TOP).toml --record -j $(THREADS)
@@ -424,20 +368,14 @@ signoff-steps:
 	  if "$$@"; then result=passed; else result=FAILED; fi; \
 	  echo "signoff step $$label $$result in $$(( $$(date +%s) - start )) s" | tee -a $$results; }; \
 	release() { for step in "$$@"; do run $$step $(MAKE) --no-print-directory CHECK_ODB=$(BUILD_DIR)/7_final.odb $$step; done; }; \
-	eco_checks() { for step in "$$@"; do run eco:$$step $(ECO_MAKE) $$step; done; }; \
 	release final; \
 	release signoff-run & recording=$$!; \
-	run eco-synth $(MAKE) --no-print-directory eco-synth; \
-	run eco-layout $(MAKE) --no-print-directory eco-layout; \
+	release $(SIGNOFF_CHECKS); \
 	wait $$recording; \
-	release $(SIGNOFF_CHECKS) & checks=$$!; \
-	run eco-signoff-run $(MAKE) --no-print-directory eco-signoff-run; \
-	eco_checks $(ECO_CHECKS); \
-	wait $$checks; \
 	pass=$$(grep -c " passed in " $$results); fail=$$(grep -c " FAILED in " $$results); \
 	echo "signoff: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 clean:
-	rm -rf $(BUILD_DIR) $(PLATFORM_DIR) $(REPO)/build/platform.inputs
+	rm -rf $(BUILD_DIR) $(PATCHED_DIR) $(PLATFORM_DIR) $(REPO)/build/platform.inputs
 
 FORCE:

@@ -15,19 +15,3 @@ flagfish_ckpt,setup_slack_ns,0.012846
 flagfish_ckpt,synth_cells,74228
 flagfish_ckpt,timed_endpoints,24827
 flagfish_ckpt,wire_length_um,655208
-flagfish_ckpt_eco,bench_abort_latency_cycles,3
-flagfish_ckpt_eco,bench_checkpoints_per_cycle,1
-flagfish_ckpt_eco,bench_cycles,3932
-flagfish_ckpt_eco,bench_uops_per_cycle,6
-flagfish_ckpt_eco,cell_area_um2,9093.52
-flagfish_ckpt_eco,core_area_um2,26459.2
-flagfish_ckpt_eco,die_area_um2,27209.2
-flagfish_ckpt_eco,excepted_endpoints,0
-flagfish_ckpt_eco,exceptions,2
-flagfish_ckpt_eco,hold_slack_ns,0.007923
-flagfish_ckpt_eco,period_ns,1.111
-flagfish_ckpt_eco,power_mw,20.5702
-flagfish_ckpt_eco,setup_slack_ns,0.012846
-flagfish_ckpt_eco,synth_cells,73591
-flagfish_ckpt_eco,timed_endpoints,24827
-flagfish_ckpt_eco,wire_length_um,655278

@@ -1,8 +1,9 @@
 include = "signoff/flagfish_ckpt.limits.toml"
-design = "design.json"
+design = "build/flagfish_ckpt_patched/design.json"
 patience = 4
 
-# the flow's folder; -D layout=FOLDER judges a saved copy of an earlier pass
+# the flow's folder; -D layout=FOLDER judges a saved copy of an earlier pass.
+# The design file is the patched copy's, which make tree writes.
 [vars]
 layout = "build/flagfish_ckpt"
 
