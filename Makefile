@@ -319,11 +319,12 @@ early: $(TREE)/.done $(BUILD_DIR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/4_place.odb
 
 # the landing test: the function checks, the flow through placement and the own checks
-# The function checks run beside the flow, and the checks of the placed
-# database side by side once it is written. Each step logs to build/ci.
+# The patched copy is made first. The function checks then run beside the
+# flow, and the checks of the placed database side by side once it is
+# written. Each step logs to build/ci.
 # CI places without the timing-driven mode (PLACE_MODE=quick), which none of
 # its checks needs.
-CI_FUNCTION_STEPS := tree function xprop test-xprop latency test-latency test-exclusion test-slvt
+CI_FUNCTION_STEPS := function xprop test-xprop latency test-latency test-exclusion test-slvt
 CI_FLOW_STEPS := platform place
 CI_PLACED_STEPS := check-exclusion test-sdc test-place-stops early check-floorplan test-floorplan check-slvt \
 	check-clocked test-clocked
@@ -334,6 +335,7 @@ ci:
 	step() { start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory PLACE_MODE=quick $$1 > $(CI_DIR)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  echo "ci step $$1 $$result in $$(( $$(date +%s) - start )) s" | tee $(CI_DIR)/$$1.result; }; \
+	step tree; \
 	( for name in $(CI_FUNCTION_STEPS); do step $$name; done ) & \
 	( for name in $(CI_FLOW_STEPS); do step $$name; done; \
 	  if grep -q passed $(CI_DIR)/place.result; then \
@@ -341,7 +343,7 @@ ci:
 	  fi ) & \
 	wait; \
 	pass=0; fail=0; \
-	for name in $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_PLACED_STEPS); do \
+	for name in tree $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_PLACED_STEPS); do \
 	  if grep -qs passed $(CI_DIR)/$$name.result; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "ci step $$name failed or did not run, last lines of its log:"; \
 	    tail -20 $(CI_DIR)/$$name.log 2>/dev/null; fi; \
