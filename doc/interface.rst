@@ -5,9 +5,10 @@ FLAGFISH-CKPT renames up to six integer micro-ops per cycle from 32 logical
 registers onto 256 physical tags and keeps up to 64 checkpoints of the whole
 map. Decode delivers groups of six lanes, the block delivers them renamed to
 dispatch, retirement returns the overwritten tags, and a command channel
-restores the map from a checkpoint, commits or releases checkpoints and sets
-the configuration. This document gives every port, field and command as seen
-from outside the block, with the cycle in which each takes effect.
+restores the map from a checkpoint, commits or releases checkpoints, sets the
+configuration and clears the error status. This document gives every port,
+field and command as seen from outside the block, with the cycle in which each
+takes effect.
 
 The top module is ``flagfish_ckpt`` with one parameter, ``PIN_CONTEXTS``
 (4, legal from 4 to 8). It sets the number of pin contexts, and so the
@@ -96,12 +97,13 @@ Ports
    * - ``err_parity``
      - out
      - 1
-     - Pulses for one cycle when a restore reads a slot with a parity
-       mismatch.
+     - Set when a restore reads a slot with a parity mismatch, and held
+       until a clear command removes it.
    * - ``err_cmd``
      - out
      - 1
-     - Pulses for one cycle when a command is illegal and ignored.
+     - Set when a command is illegal and ignored, and held until a clear
+       command removes it.
    * - ``err_tags``
      - out
      - 1
@@ -124,10 +126,37 @@ Ports
      - 8
      - Scan chain outputs. Driven 0 in the RTL, chain ends in the netlist.
 
-Every input except ``clk``, ``rst_n`` and ``scan_en`` is captured in a flop at
-its port, and every output is driven from a flop (``scan_out`` is tied to 0 in
-the RTL). ``disp_uop``, ``disp_lane_valid``, ``disp_ckpt_valid`` and
-``disp_ckpt_slot`` carry no meaning while ``disp_valid`` is 0.
+Every output is driven from a flop (``scan_out`` is tied to 0 in the RTL).
+``clk``, ``rst_n`` and ``scan_en`` are not captured, and their use is given
+under Reset and under Scan and test. ``ret_uop`` and the other ``cmd_data``
+bits that the block reads are captured in flops at their ports with no logic
+in front of them. The inputs below reach logic before their first flop, and
+the port budgets of the specification time these paths to the flops that they
+reach.
+
+.. list-table:: Inputs with logic before their first flop
+   :header-rows: 1
+   :widths: 28 72
+
+   * - input
+     - logic before the first flop
+   * - ``dec_valid``
+     - AND with ``dec_ready`` into the valid bits of D and the next state of
+       ``dec_ready``.
+   * - ``dec_uop``
+     - Select between the port and the second entry of D, into the head
+       entry.
+   * - ``disp_ready``
+     - Load and hold of Q (the ``disp_*`` output flops and the second
+       entry's valid bit) and the next state of ``disp_valid``.
+   * - ``ret_valid``
+     - AND with ``ret_ready`` into the valid bit of T1.
+   * - ``cmd_valid``, ``cmd_data[31:28]``
+     - Abort-opcode decode into the ``ret_ready`` flop. The command register
+       also captures them directly.
+
+``disp_uop``, ``disp_lane_valid``, ``disp_ckpt_valid`` and ``disp_ckpt_slot``
+carry no meaning while ``disp_valid`` is 0.
 
 Transfers
 ---------
@@ -135,8 +164,8 @@ Transfers
 A decode, dispatch or retire group is transferred at an edge when valid and
 ready are both 1 in the cycle that ends at that edge. ``dec_ready`` and
 ``ret_ready`` never depend on the valid of the same cycle, and ``disp_valid``
-never depends on ``disp_ready``. Decode may change or withdraw a group that
-has not been transferred.
+never depends on ``disp_ready``. Decode and retirement may change or
+withdraw a group that has not been transferred.
 
 Once offered, a dispatch group stays on the port unchanged until it is
 transferred. The only exception is an abort, which can discard a group that is
@@ -264,8 +293,9 @@ holds:
 
 * the free count is below the number of allocating lanes (held tags and tags
   waiting to drain are not counted free),
-* its checkpoint is a branch and no branch-class slot is free, or the branch
-  sequence span would exceed 127,
+* its checkpoint is a branch, and either no branch-class slot is free or
+  (counter - seq) mod 256 is 127 for a live branch slot (see Checkpoints and
+  slots), so that at most 126 branch checkpoints follow the oldest live one,
 * its checkpoint is a transaction begin or runahead entry and no
   transaction-class slot or no enabled context is free,
 * Q is full,
@@ -319,11 +349,10 @@ checkpoint.
 The ten snapshot macros hold one slot per word, bank i holding slot bits
 28i+27 to 28i.
 
-Each branch checkpoint takes the next value of an 8-bit branch counter, which
-is 0 after reset, counts branch checkpoints and is never restored. A branch
-checkpoint waits while (counter - seq) mod 256 >= 127 for any live branch
-slot. Slot x is younger than branch slot b when (seq_x - seq_b) mod 256 is
-between 1 and 127.
+Each branch checkpoint takes the present value of an 8-bit branch counter as
+its sequence number seq. The counter is 0 after reset, counts up by one after
+every branch checkpoint and is never restored. A branch slot x is younger than
+branch slot b when (seq_x - seq_b) mod 256 is between 1 and 127.
 
 Each slot records the set of contexts that were active when it was allocated,
 not counting the context that the slot itself begins. When a context ends, it
@@ -348,15 +377,18 @@ is named. Other bits are ignored unless listed.
    * - 1
      - branch abort
      - slot
-     - The slot is live and holds a branch checkpoint.
+     - The slot is live and holds a branch checkpoint, and its group has
+       been transferred on dispatch.
    * - 2
      - transaction abort
      - context slot
-     - The slot is live and holds a transaction begin.
+     - The slot is live and holds a transaction begin, and its group has
+       been transferred on dispatch.
    * - 3
      - runahead exit
      - context slot
-     - The slot is live and holds a runahead entry.
+     - The slot is live and holds a runahead entry, and its group has been
+       transferred on dispatch.
    * - 4
      - exception
      - none
@@ -364,7 +396,8 @@ is named. Other bits are ignored unless listed.
    * - 5
      - commit
      - context slot
-     - As for opcode 2. A runahead context cannot be committed.
+     - The slot is live and holds a transaction begin. A runahead context
+       cannot be committed.
    * - 6
      - release
      - slot
@@ -373,18 +406,30 @@ is named. Other bits are ignored unless listed.
      - configuration
      - ``cmd_data[6:0]`` T, ``cmd_data[15:8]`` context enables
      - No slot is live, and T is between 1 and 63.
-   * - 0, 8 to 15
+   * - 8
+     - clear error status
+     - ``cmd_data[1:0]`` mask
+     - Always.
+   * - 0, 9 to 15
      - none
      - none
      - Never.
 
+An abort (opcodes 1 to 3) names only a slot whose group the core has accepted
+on dispatch, that is, a group transferred at or before the edge that samples
+the abort. The slot holds the renames of its group's lanes up to the
+checkpointing lane, and those lanes reach the core only with the group. The
+block judges the abort illegal when, in cycle t+1, the named slot is that of
+the group on the dispatch port (``disp_valid`` and ``disp_ckpt_valid`` at 1)
+or of the second group in Q.
+
 A command that names the slot allocated at the edge that sampled the command
-is illegal, because the core cannot yet have seen that slot. Legality is
-judged against the state left by every earlier command. A configuration
-sampled at edge E is judged against the slots live in cycle t+1, so a slot
-allocated at E makes it illegal and a checkpoint renamed at E+1 does not. An
-illegal command changes nothing and pulses ``err_cmd``. Enable bits at or
-above ``PIN_CONTEXTS`` are ignored.
+is illegal, because the core cannot yet have seen that slot. Legality is judged
+against the state left by every earlier command. A configuration sampled at
+edge E is judged against the slots live in cycle t+1, so a slot allocated at E
+makes it illegal and a checkpoint renamed at E+1 does not. An illegal command
+changes nothing and sets ``err_cmd``. Enable bits at or above ``PIN_CONTEXTS``
+are ignored.
 
 The core never retires a lane younger than an unresolved branch, so a branch
 abort never follows retirement past its slot, and the contexts that it drops
@@ -429,6 +474,10 @@ restore the map and the free list exactly.
      - Unchanged.
      - The class split becomes T.
      - The context enables are loaded.
+   * - clear error status
+     - Unchanged.
+     - Unchanged.
+     - None. The flags change as given under Error status.
 
 Retirement has passed the checkpoint of slot t when (alloc_count -
 commit_count) mod 256 < (alloc_count - slot_hist) mod 256. A restore from a
@@ -439,10 +488,10 @@ same way from the commit head.
 
 Parity is formed from the staging register in the cycle in which the slot is
 written. On every restore read from the macros, the eight parity bits are
-recomputed from the 256 map bits read. Any mismatch pulses ``err_parity``
-once, and the restore completes with the data as read. A restore from a slot
-whose write still waits in the staging register takes its data from that
-register, and ``err_parity`` cannot fire on it.
+recomputed from the 256 map bits read. Any mismatch sets ``err_parity``, and
+the restore completes with the data as read. A restore from a slot whose write
+still waits in the staging register takes its data from that register and
+cannot set ``err_parity``.
 
 Retirement
 ----------
@@ -462,18 +511,20 @@ For a retire group accepted at edge a, cycle a+1 is its first retire stage
 * in cycle a+2 a pinned ``old_tag`` is held, and the others enter the free
   list in lane order. They count as free from the cycle after edge a+2.
 
-Held tags that a command releases drain into the free list through the release
+Held tags that a commit or exception sampled at edge E releases wait to drain
+from cycle t+2. From then on they drain into the free list through the release
 lanes that T1 leaves idle, up to six tags per cycle with the retire releases.
 An idle lane i drains the lowest waiting tag among tags 43i to 43i+42 (lane 5
 covers tags 215 to 255). The drain order is therefore not part of the
 interface, and a verifier must accept any order.
 
-Two cases can lag the rules above by one cycle. A release checked in T1 in the
-cycle right after a commit, whose old tag only the committed context pinned,
-can still be held, and it then drains instead of entering the free list
-directly. An abort's clear of held tags can land one cycle after the edge
-given in Command timing. No tag is lost in either case, and neither is seen at
-the ports except through the timing of the free count.
+Two cases can lag the rules above by one cycle. The committed context's pins
+are cleared at edge E+2, so a release checked in T1 in cycle t+2 (a retire
+group accepted at E+1) whose old tag only that context pinned is still held,
+and it then drains instead of entering the free list directly. An abort's
+clear of held tags can land one cycle after the edge given in Command timing.
+No tag is lost in either case, and neither is seen at the ports except through
+the timing of the free count.
 
 Pins and tag exhaustion
 -----------------------
@@ -486,8 +537,9 @@ released ``old_tag`` that any active context pins is held instead of freed.
 ``err_tags`` is driven from a flop. It is 1 in the cycle after a cycle in
 which the group at the head of D waits for free tags, no abort holds renaming,
 the allocation count equals the commit count, no held tag waits to drain, T1
-holds no non-idle lane and T2 holds no release. No release can then come
-without a command.
+holds no non-idle lane and T2 holds no lane that is being freed or held. No release can then come
+without a command. After a commit or exception at edge E that releases held
+tags, ``err_tags`` reads 0 from cycle t+3.
 
 ``err_context`` is driven from a flop. It is 1 in the cycle after a cycle in
 which the group at the head of D holds a transaction begin or runahead entry
@@ -496,12 +548,20 @@ abort holds renaming. Contexts and their slots are freed only by commands, and
 the command that would free one can belong to an end that is younger than the
 waiting begin.
 
+A configuration with every enable bit at 0 is legal, and the core then sends
+no transaction begin or runahead entry. Such a begin would wait with
+``err_context`` at 1 until an exception discarded it, because there is no
+active context for the core to abort.
+
 The core answers either flag by looking at its oldest active context. If that
 context is a transaction whose end was accepted by rename ahead of the waiting
 group, the core waits, because the end retires and its commit frees the
 context, its slot and its held tags. Otherwise the core sends a transaction
-abort or runahead exit naming that context's slot. The answer is the same on a
-retry, which then finds the tags and contexts that the first try left behind.
+abort or runahead exit naming that context's slot, as soon as the group of the
+context's begin has been transferred on dispatch. While that group is still in
+Q the abort would be illegal, so the core first accepts it (``disp_ready`` at
+1). The answer is the same on a retry, which then finds the tags and contexts
+that the first try left behind.
 
 Command timing
 --------------
@@ -529,8 +589,7 @@ Command timing
 
 The abort latency is counted from the edge that loads the command register to
 the edge that loads the first group renamed on the restored map into Q. It is
-3 cycles, against the specification's bound of 4. ``err_parity`` is 1 in cycle
-t+3 for one cycle when the restore read a parity mismatch.
+3 cycles, against the specification's bound of 4.
 
 ``ret_ready`` is 0 in cycles t+1 and t+2 after any command with opcode 1 to 4
 at edge E, legal or not. ``dec_ready`` and ``disp_valid`` follow D and Q
@@ -540,13 +599,10 @@ An illegal command with an abort opcode holds renaming in cycle t+1 only,
 because stage R waits on the opcode before its legality is known. It discards
 no group and restores nothing.
 
-A commit, release or configuration sampled at edge E takes effect at edge E+1.
-A checkpoint renamed at edge E+1 still sees the state before the command, so
-it cannot take the slot that a release frees, and it is allocated under the
-old class split and enables.
-
-``err_cmd`` is 1 in cycle t+2, for one cycle, after an illegal command sampled
-at edge E.
+A commit, release, configuration or clear sampled at edge E takes effect at
+edge E+1. A checkpoint renamed at edge E+1 still sees the state before the
+command, so it cannot take the slot that a release frees, and it is allocated
+under the old class split and enables.
 
 Requests that meet
 ------------------
@@ -562,17 +618,18 @@ Requests that meet
        discarded too, the restore of the second wins (map load at E+3), and
        the first renamed group reaches Q at E+4 at the earliest.
        ``ret_ready`` is 0 in cycles t+1 to t+3. Each restore from a slot is
-       checked for parity, so two ``err_parity`` pulses are possible.
+       checked for parity, and either can set ``err_parity``.
    * - Legal abort at E, illegal abort at E+1 (for example a branch abort of
        a slot that the first freed).
-     - The second changes nothing and pulses ``err_cmd`` in cycle t+3. The
+     - The second changes nothing and sets ``err_cmd`` in cycle t+3. The
        first sequence completes as if alone. ``ret_ready`` is 0 in cycles
        t+1 to t+3.
    * - Commit or release at E+1 naming a slot that an abort at E freed, or a
        context that it dropped.
      - Illegal, ``err_cmd`` in cycle t+3, no change.
    * - Commit at E+1 of a context that an abort at E kept.
-     - Legal. It takes effect at E+2 and its released tags drain afterwards.
+     - Legal. It takes effect at E+2 and its released tags drain from cycle
+       t+3.
    * - Exception at E, configuration at E+1.
      - Legal, because the exception freed every slot at E+1. The new
        configuration holds from E+2.
@@ -585,6 +642,13 @@ Requests that meet
        kind, so commands naming it stay legal after the configuration.
    * - A command naming the slot allocated at the same edge.
      - Illegal, ``err_cmd``, no change.
+   * - Branch abort, transaction abort or runahead exit at E naming a slot
+       whose group is still in Q in cycle t+1 (on the dispatch port or
+       second in Q).
+     - Illegal, ``err_cmd``, no change. A group on the port in cycle t with
+       ``disp_ready`` at 1 is transferred at E, so an abort at E that names
+       its slot is legal. A commit or release of a slot whose group is still
+       in Q is legal.
    * - Release at E and a checkpoint renamed at E+1.
      - The checkpoint cannot take the released slot. A checkpoint renamed at
        E+2 can.
@@ -614,6 +678,61 @@ Requests that meet
    * - Held tags released by several commands.
      - They drain as given under Retirement, in any order.
 
+Error status
+------------
+
+``err_parity`` and ``err_cmd`` are status flags. Each is set by its event and
+stays set until a clear command removes it, so the core can read both when its
+error logic is free and no event is lost to a busy logger.
+
+.. list-table:: Error flags
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - flag
+     - set by
+     - reads 1 from
+   * - ``err_parity``
+     - A legal abort at edge E whose restore from the macros reads a parity
+       mismatch. The flag is set at edge E+2.
+     - cycle t+3
+   * - ``err_cmd``
+     - An illegal command at edge E. The flag is set at edge E+1.
+     - cycle t+2
+
+A clear (opcode 8) sampled at edge E takes effect at edge E+1. ``cmd_data[0]``
+at 1 clears ``err_parity`` and ``cmd_data[1]`` at 1 clears ``err_cmd``, so a
+cleared flag reads 0 from cycle t+2. The other bits are ignored, and a clear
+with both mask bits at 0 changes nothing. A clear holds no renaming, does not
+lower ``ret_ready`` and restores nothing.
+
+A set that lands at edge E+1 or later wins over the clear and keeps the flag
+at 1. The flags count no events, so a second event whose set lands while the
+flag is already 1, up to edge E, is reported by the same flag and removed with
+it by the clear. No illegal command can set ``err_cmd`` at edge E+1, because
+the command at E is the clear itself.
+
+.. list-table:: Clear sampled at edge E
+   :header-rows: 1
+   :widths: 46 54
+
+   * - case
+     - ``err_parity`` or ``err_cmd`` in cycle t+2
+   * - Flag 1, its mask bit 1, no new event
+     - 0
+   * - Flag 1, its mask bit 0
+     - 1
+   * - Parity mismatch whose set lands at E+1 (abort at E-1)
+     - 1, and it stays set
+   * - Parity mismatch whose set lands at E (abort at E-2)
+     - 0, the event is reported by the flag that the clear removes
+   * - Illegal command at E+1
+     - 0, then 1 from cycle t+3
+
+The core reads a flag, clears it only after it has read it at 1, and reads it
+again after the clear has taken effect. A second event that came before the
+clear shows only as the one flag that was read.
+
 Reset
 -----
 
@@ -626,13 +745,14 @@ samples it at 1 again.
 * From edge R+1 to edge H the logic is held in reset, and ``dec_ready``,
   ``ret_ready`` and ``disp_valid`` stay 0. They are still 0 in the cycle
   that ends at edge H, although ``rst_n`` is already 1 in it.
-* Commands sampled at edges R to H are ignored, without ``err_cmd``.
+* Commands sampled at edges R to H are ignored, without ``err_cmd``, and do
+  not lower ``ret_ready``.
 * The error flags are 0 from the cycle after edge R+1. In the cycle after
-  edge R they may still carry a pulse from a command before reset.
+  edge R they can still read 1 from a set that landed at edge R or earlier.
 * The first cycle after reset is the one after edge H. ``dec_ready`` and
   ``ret_ready`` can be 1 in it, a transfer in it is accepted, and a command
   in it is executed (configuration is legal, a branch abort is illegal and
-  pulses ``err_cmd``).
+  sets ``err_cmd``).
 
 ``rst_n`` must be 0 at two consecutive edges at least, so that the logic's own
 reset acts before the ready flops are released.
@@ -669,70 +789,3 @@ In the netlist each chain starts behind a ``BUFx2_ASAP7_75t_R`` on its
 ``scan_en`` at 0 ``scan_out`` follows the last register of each chain and
 carries no meaning. The chains
 invert at every flop, because the kit's scan flop has only an inverted output.
-
-Release 1.1: error status
--------------------------
-
-Everything above describes release 1.0 and stays valid for release 1.1,
-except where this section changes it. In release 1.1 ``err_parity`` and
-``err_cmd`` are status flags. Each is set by the event that pulsed it in
-release 1.0 and stays set until the core clears it with a clear command.
-The core can then read both flags when its error logic is free, and no
-event that finds a flag already set is lost to a busy logger.
-
-.. list-table:: Error outputs in release 1.1
-   :header-rows: 1
-   :widths: 16 84
-
-   * - port
-     - meaning
-   * - ``err_parity``
-     - Set in cycle t+3 after an abort at edge E whose restore read a slot
-       with a parity mismatch, as the release 1.0 pulse was. Held until a
-       clear with ``cmd_data[0]`` at 1 takes effect.
-   * - ``err_cmd``
-     - Set in cycle t+2 after an illegal command at edge E, as the release
-       1.0 pulse was. Held until a clear with ``cmd_data[1]`` at 1 takes
-       effect.
-   * - ``err_tags``, ``err_context``
-     - Unchanged level flags.
-
-Opcode 8 is the clear command and is always legal. ``cmd_data[0]`` clears
-``err_parity``, ``cmd_data[1]`` clears ``err_cmd``, and the other bits are
-ignored. Opcodes 0 and 9 to 15 stay illegal. A clear sampled at edge E takes
-effect at edge E+1, like a commit, so a cleared flag reads 0 from cycle t+2.
-A clear with both bits at 0 is legal and changes nothing. A clear holds no
-renaming, leaves ``ret_ready`` as it is and restores nothing.
-
-A set that lands at edge E+1 or later wins over the clear and keeps the flag
-at 1. The flags count no events. A second event that lands while a flag is
-already 1, up to edge E, is reported by the same flag and removed with it by
-the clear. No illegal command can set ``err_cmd`` at edge E+1, because the
-command at E is the clear itself. An illegal command at E+1 sets it again at
-edge E+2.
-
-.. list-table:: Clear sampled at edge E
-   :header-rows: 1
-   :widths: 46 54
-
-   * - case
-     - ``err_parity`` or ``err_cmd`` in cycle t+2
-   * - Flag 1, its mask bit 1, no new event
-     - 0
-   * - Flag 1, its mask bit 0
-     - 1
-   * - Parity mismatch whose set lands at E+1 (abort at E-2)
-     - 1, and it stays set
-   * - Parity mismatch whose set lands at E (abort at E-3)
-     - 0, the event is reported by the flag that the clear removes
-   * - Illegal command at E+1
-     - 0, then 1 from cycle t+3
-
-The core reads a flag, clears it only after it has read it at 1, and reads
-it again after the clear has taken effect. A second event that came before
-the clear shows only as the one flag that was read. Reset clears both flags
-with the same timing as in release 1.0.
-
-Ports, pins, outline, clocks and timing budgets are those of release 1.0.
-The hand-off views of release 1.1 replace those of release 1.0 for the same
-abstract.

@@ -233,6 +233,16 @@ commit count, and a transaction abort after retirement has passed its
 checkpoint, which also reloads the retirement map, commit head and commit
 count from the slot.
 
+The slot holds the renames of its own group's lanes up to the checkpointing
+lane, and those tags are released only when the lanes retire, so a restore is
+exact only once that group has reached the core. An abort may therefore name
+only a slot whose group has been transferred on dispatch. In the cycle after
+the command register is loaded, the named slot is compared with the checkpoint
+slots of both Q entries, and a match makes the abort illegal, so it changes
+nothing. Every group that a legal abort discards is then younger than the
+checkpoint, and the restore returns its tags. A commit or release restores
+nothing and needs no such check.
+
 A transaction begin or runahead entry takes a transaction-class slot and a
 free enabled context. In the cycle of the begin, the context pins the tags of
 the checkpoint image and those allocated by later lanes of the group, and from
@@ -247,21 +257,29 @@ Pin bitmaps are cleared one cycle after their context ends, from registered
 drop masks, to keep the command check off the bitmap flops. A release checked
 in that cycle against the pins of a committed context is therefore held and
 then drains, and an abort's clear of held tags can land one cycle late. Both
-only delay tags, and neither loses one.
+only delay tags, and neither loses one. The drain term leaves out the bitmap
+of a context that ended by commit or exception at the last edge, so its held
+tags start to drain in the cycle after the end takes effect, and ``err_tags``
+falls in the next cycle. An aborted context's bitmap stays in the term,
+because the abort clears those holds without release.
 
 When every remaining tag is held or pinned and rename waits for tags, only a
 commit or an abort can return tags, so ``err_tags`` is raised. A begin that
 waits for a context or a transaction slot raises ``err_context``, because the
 end that would free one can be younger than the begin. For either flag the
 core waits for the commit of its oldest context if that context's end was
-renamed ahead of the waiting group, and otherwise aborts it.
+renamed ahead of the waiting group, and otherwise aborts it once the begin's
+group has been transferred on dispatch.
 
 Slot age is kept in flops in the slot manager. Each slot records the contexts
 active at its allocation, other than the one it begins, so a branch abort
 drops exactly the contexts begun after it and a context abort frees exactly
 the slots allocated inside it. Branch slots also carry an 8-bit sequence
-number, and a new branch waits while the live span would exceed 127. The wait
-cannot deadlock, because the oldest branch resolves without further renaming.
+number, the present value of a branch counter that counts up by one after
+every branch checkpoint. A new branch waits while the counter is 127 ahead of
+a live branch slot, so at most 126 branch checkpoints follow the oldest live
+one. The wait cannot deadlock, because the oldest branch resolves without
+further renaming.
 
 Pin contexts and size
 ---------------------
@@ -323,8 +341,8 @@ Abort timing
 
 The latency runs from the edge that loads the command register (E) to the edge
 that loads the first renamed group into Q (E+3), which is 3 cycles against the
-bound of 4. The command cannot reach the macros before t+1, because every
-input is registered at its port. The macros deliver their data 240 ps after
+bound of 4. The command cannot reach the macros before t+1, because it is
+registered at its port. The macros deliver their data 240 ps after
 E+1 (see Timing budget), which leaves most of t+2 for the route to the map.
 Renaming then needs its own full cycle in t+3. The spare cycle is kept as
 margin. If the macro-to-map path could not close in one cycle, a register at
@@ -448,8 +466,13 @@ buffers cost about 100 ps of the 885 ps at SS.
 Port budgets
 ------------
 
-Every input is captured in a port register and every output leaves from one,
-and the budgets count from the mean clock arrival at the registers. What is
+Every output leaves from a port register, and the data inputs are captured
+in port registers. A few inputs also reach logic before their first flop:
+``dec_valid`` the valid bits of D and ``dec_ready``, ``disp_ready`` the load
+and hold of Q and ``disp_valid``, ``ret_valid`` the valid bit of T1, and
+``cmd_valid`` with ``cmd_data[31:28]`` the ``ret_ready`` flop through the
+abort-opcode decode. The budgets below cover these paths to the flops that
+they reach, and count from the mean clock arrival at the registers. What is
 left inside the block at SS is the period less the outside delay, the
 uncertainty, and the setup (inputs) or clock-to-output (outputs) of the port
 register, before the 5% derate on the inside path:
@@ -528,14 +551,14 @@ A_synth is the area of every instance of the synthesized netlist, the macros
 included. H is a whole number of row pairs (0.270 um rows) and W of site
 pairs (0.054 um sites), which keeps the notch corner on the row and site grid.
 
-The outline has been given to integration, so it is fixed. ``flow/floorplan.tcl``
-takes the frozen sizes below as its input and no longer derives them, so a
-change of the netlist (an ECO or a synthesis setting) cannot move the die. The
-floorplan check fails when the die differs from them, and the sign-off limits
-hold the bounding box (``die_area_um2``) to 27,209 um2. The utilization at
-floorplan is then a result, checked against 46% within one point. The scan
-swap, the port buffers and the repair buffers are added after the floorplan,
-so the placed utilization comes out higher.
+The outline has been given to integration, so it is fixed.
+``flow/floorplan.tcl`` takes the frozen sizes below as its input and does not
+derive them, so a change of the netlist (an RTL patch or a synthesis setting)
+cannot move the die. The floorplan check fails when the die differs from them,
+and the sign-off limits hold the bounding box (``die_area_um2``) to 27,209
+um2. The utilization at floorplan is then a result, checked against 46% within
+one point. The scan swap, the port buffers and the repair buffers are added
+after the floorplan, so the placed utilization comes out higher.
 
 .. list-table:: Outline frozen at RTL freeze (commit a21052c)
    :header-rows: 1
@@ -557,6 +580,13 @@ so the placed utilization comes out higher.
 The planned outline of 210 x 105 um with a 105 x 52 um notch has 16,590 um2
 of free area, room for 7,631 um2 at 46%, and was too small for the
 synthesized area.
+
+The RTL stays frozen at commit a21052c. Changes after the freeze reach it as
+patches in eco/, which make applies in order to a copy of the frozen sources
+under build/. The block is synthesized from that copy and laid out by a full
+run of the flow, with the floorplan, pin, outline and constraint scripts of the
+frozen design, so the outline, the pins and the port budgets stay as given
+here.
 
 The data flow runs from decode on the west edge to dispatch on the two inner
 notch edges, so the map, its read ports and the Q registers sit around the
@@ -611,7 +641,7 @@ given as shares of the die width, and lengths are those of commit 6c301d6.
      - 17
      - 48 um
 
-The block has 500 signal pins, 281 inputs and 219 outputs. The densest edge is
+The block has 501 signal pins, 281 inputs and 220 outputs. The densest edge is
 the west edge with one pin per 0.76 um, nearly 16 M4 tracks per pin. Signals
 route on M2 to M7 (M1 stays inside the cells), and M8 and M9 carry only the
 supply straps.
