@@ -27,7 +27,7 @@ SRC_RTL = $(addprefix $(SRC)/,$(shell python3 -c 'import json, sys; print(" ".jo
 SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/common.tcl
 
-.PHONY: tree all platform synth floorplan pdn place cts grt route eco final check-exclusion test-exclusion check-floorplan test-floorplan \
+.PHONY: tree all platform synth floorplan pdn place cts grt route eco slew final check-exclusion test-exclusion check-floorplan test-floorplan \
 	check-slvt test-slvt check-clocked test-clocked test-place-stops views test-views scan-sim test-scan-sim test-scan-order xprop xprop-final test-xprop test-xprop-final latency test-latency clock-report test-sdc bench signoff signoff-run signoff-steps function early ci clean FORCE
 
 all: place
@@ -130,10 +130,27 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/eco.inputs $(BUILD_DIR)/6_route.odb
 	ECO_STEP=extract $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/6_eco_extract.log 2>&1 || (tail -30 $(BUILD_DIR)/6_eco_extract.log; exit 1)
 	ECO_STEP=swap $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/6_eco.log 2>&1 || (tail -30 $(BUILD_DIR)/6_eco.log; exit 1)
 
+# slew repair: nets over the limit get a copy of their driver, placed with
+# every other cell locked, and only the touched nets are routed again
+SLEW_DIR := $(BUILD_DIR)/slew
+
+$(BUILD_DIR)/slew.inputs: FORCE
+	$(call STAMP,flow/slew_eco.tcl flow/eco_route.tcl $(COMMON) $(SDC))
+
+$(BUILD_DIR)/6_slew.odb: $(BUILD_DIR)/slew.inputs $(BUILD_DIR)/6_eco.odb
+	@mkdir -p $(SLEW_DIR); for step in edit route splice extract finish; do \
+	  case $$step in route|splice) script=flow/eco_route.tcl;; *) script=flow/slew_eco.tcl;; esac; \
+	  if [ $$step = route ] && [ ! -s $(SLEW_DIR)/touched_nets.txt ]; then cp $(SLEW_DIR)/8_edit.odb $(SLEW_DIR)/8_route.odb; continue; fi; \
+	  if [ $$step = splice ] && [ ! -s $(SLEW_DIR)/touched_nets.txt ]; then continue; fi; \
+	  ECO_DIR=$(SLEW_DIR) ECO_STEP=$$step ECO_ROUTE_STEP=$$step $(OPENROAD) $$script > $(SLEW_DIR)/$$step.log 2>&1 || \
+	    { tail -30 $(SLEW_DIR)/$$step.log; exit 1; }; \
+	  grep -E "^(slew_eco|eco_route|after|before)" $(SLEW_DIR)/$$step.log; \
+	done
+
 $(BUILD_DIR)/final.inputs: FORCE
 	$(call STAMP,flow/final.tcl $(COMMON))
 
-$(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/6_eco.odb
+$(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/6_slew.odb
 	$(OPENROAD) flow/final.tcl > $(BUILD_DIR)/7_final.log 2>&1 || (tail -30 $(BUILD_DIR)/7_final.log; exit 1)
 
 # The technology file finds its LEFs from the DEF's folder, and a GDS streamed
@@ -157,6 +174,7 @@ cts: $(BUILD_DIR)/5_cts.odb
 grt: $(BUILD_DIR)/6_grt.odb
 route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
+slew: $(BUILD_DIR)/6_slew.odb
 final: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 
 # hand-off views: GDS, abstract, parasitics and netlists, then the constraints

@@ -1,7 +1,7 @@
 source $::env(REPO)/flow/common.tcl
 
 read_libraries
-read_db $build_dir/6_eco.odb
+read_db $build_dir/6_slew.odb
 set block [ord::get_db_block]
 
 # every row filled, taps kept
