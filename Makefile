@@ -369,9 +369,10 @@ ci:
 	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 # The sign-off run: the patched copy from synthesis to GDS, then the command
-# with its record beside the own checks on the final database. Every step runs,
-# and the run fails if any did.
-SIGNOFF_CHECKS := latency check-exclusion check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
+# with its record beside the own checks on the final database. The exclusion
+# check reads every file under build/, so it runs once the command has written
+# its folder. Every step runs, and the run fails if any did.
+SIGNOFF_CHECKS := latency check-floorplan check-slvt check-clocked scan-sim test-scan-sim \
 	test-scan-order xprop xprop-final test-xprop test-xprop-final views test-views clock-report
 
 signoff-run: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
@@ -392,6 +393,7 @@ signoff-steps:
 	release signoff-run & recording=$$!; \
 	release $(SIGNOFF_CHECKS); \
 	wait $$recording; \
+	release check-exclusion; \
 	pass=$$(grep -c " passed in " $$results); fail=$$(grep -c " FAILED in " $$results); \
 	echo "signoff: $$pass passed, $$fail failed"; test $$fail -eq 0
 
