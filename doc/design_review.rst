@@ -266,7 +266,7 @@ Figures are those of the ECO run record (runs/eco_status.rst).
      - The flags count no events. A set landing at E+1 or later survives the
        clear, and an earlier event is reported by the flag that the clear
        removes. The core reads, clears and reads again (the interface,
-       section on release 1.1).
+       section Error status).
      - ``test=status``: a parity restore whose set lands at the clear's
        effect edge, one landing an edge earlier and one an edge later, each
        with the flag low and high before; an illegal command on the edge
@@ -285,3 +285,66 @@ Figures are those of the ECO run record (runs/eco_status.rst).
        from the patched copy.
      - ``make xprop`` on the patched RTL and ``make xprop-final`` on the ECO
        netlist, both from the patched copy, with their planted failures.
+
+Release 1.2: aborts of slots still in Q, drains after a commit
+--------------------------------------------------------------
+
+The change makes an abort (opcodes 1 to 3) illegal while the named slot's group
+is still in Q, and forms the drain term without the bitmaps of contexts ended by
+a commit or exception at the last edge. It was checked against the requirements,
+the interface and the patched RTL by working cases cycle by cycle and by
+simulating them, and by a logic-only timing estimate of the synthesized
+netlist. The block is laid out by a new run of the unchanged flow from the
+patched sources (eco/error_status.patch and eco/queued_abort.patch).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The core's answer to ``err_context`` (abort the oldest active context)
+       can now be illegal. With two enabled contexts or a split of two
+       transaction slots, a begin waits on the dispatch port with
+       ``disp_ready`` at 0 and a second begin waits in D with
+       ``err_context`` at 1. The abort of the first begin's slot is refused
+       with ``err_cmd``, and ``err_context`` rises again.
+     - medium
+     - The core aborts the oldest context only once that context's begin
+       group has been transferred on dispatch, and accepts the group first
+       (the interface, section Pins and tag exhaustion; the specification,
+       section Free list, pins and restore). No RTL change.
+     - ``test=queued_context_abort``: a transaction abort of a begin on the
+       dispatch port is refused with ``err_cmd`` and changes nothing, a
+       commit of it is legal, and the slot and context are reused;
+       ``test=queued_runahead_exit`` likewise for a runahead entry.
+   * - D2
+     - The drain term masks each bitmap with its registered commit drop, so
+       each of those flops drives about 256 gates. In a logic-only estimate
+       the worst path into the held map grows from 650 to 675 ps, and the
+       release tag and valid registers by 46 to 50 ps, against the +12.8 ps
+       that release 1.1 signed off with at SS.
+     - low
+     - None in the RTL before the layout run shows a failing path. Setup at
+       SS on the held map, the release registers and the held map's clock
+       gate enable is read in the run's report.
+     - Sign-off run of commit 759ade9: setup at SS +12.4 ps, worst path
+       from the staging register to a context bitmap. The 256 held-map
+       endpoints have +137.4 ps at SS in the flow's timing of the same
+       database's extraction.
+   * - D3
+     - The change costs more cells than first estimated: the pin tracker
+       grows by over a thousand cells before flattening, against the frozen
+       outline sized for 46% utilization of the free area within one point.
+     - low
+     - The cost is recorded and the floorplan utilization is checked before
+       the run goes on.
+     - Synthesis of the patched sources: 74,360 cells against 73,601 for
+       release 1.1's (+759 after flattening, +1,289 in the pin tracker
+       before it); floorplan utilization 46.03% of the free area
+       (``make check-floorplan``).
+

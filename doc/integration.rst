@@ -70,13 +70,16 @@ in index order.
      - 17
      - M3
 
-The block has 500 signal pins, and its signals route on M2 to M7. Its supply
+The block has 501 signal pins, and its signals route on M2 to M7. Its supply
 straps use M5 to M9, and ``VDD`` and ``VSS`` are pins on M9, where the chip's
 grid joins the block.
 
-Every input except ``clk``, ``rst_n`` and ``scan_en`` is captured in a port
-register, and every output leaves from one. The budgets assume a
-``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output.
+Every output leaves from a port register, and every data input is captured
+in one. ``dec_valid``, ``disp_ready``, ``ret_valid``, ``cmd_valid`` and
+``cmd_data[31:28]`` also reach handshake logic before their first flop, which
+the interface document lists under Ports, and the port budgets time those
+paths. ``clk``, ``rst_n`` and ``scan_en`` are not captured. The budgets assume
+a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output.
 
 Clocks and modes
 ----------------
@@ -139,7 +142,7 @@ corners loaded, and gives the clock arrival at every register and macro clock
 pin from the ``clk`` port, by branch: the free tree, each clock gate's branch,
 and the macros. With both corners loaded the late arrival is that of SS and the
 early arrival that of FF. On the signed-off database (``make signoff`` of
-commit f3f3adc):
+commit 759ade9):
 
 .. list-table:: Clock arrival from the ``clk`` port (``make clock-report``, final database)
    :header-rows: 1
@@ -151,88 +154,89 @@ commit f3f3adc):
      - FF: insertion, spread
    * - ``u_abort_sequencer`` gate
      - 68
-     - 286.4 to 294.5 ps, 8.0 ps
-     - 141.7 to 148.6 ps, 6.9 ps
+     - 292.9 to 298.8 ps, 5.9 ps
+     - 143.6 to 149.2 ps, 5.6 ps
    * - ``u_free_list.g_bank[0]`` gate
      - 224
-     - 285.5 to 288.4 ps, 2.9 ps
-     - 138.6 to 141.2 ps, 2.6 ps
+     - 284.1 to 286.3 ps, 2.2 ps
+     - 138.2 to 139.9 ps, 1.7 ps
    * - ``u_free_list.g_bank[1]`` gate
      - 224
-     - 281.9 to 284.5 ps, 2.5 ps
-     - 138.8 to 140.6 ps, 1.7 ps
+     - 288.1 to 291.5 ps, 3.4 ps
+     - 141.2 to 143.8 ps, 2.6 ps
    * - ``u_free_list.g_bank[2]`` gate
      - 224
-     - 289.7 to 292.1 ps, 2.4 ps
-     - 141.4 to 143.3 ps, 1.9 ps
+     - 293.1 to 298.5 ps, 5.4 ps
+     - 143.8 to 148.0 ps, 4.2 ps
    * - ``u_free_list.g_bank[3]`` gate
      - 224
-     - 283.6 to 285.7 ps, 2.2 ps
-     - 137.6 to 139.4 ps, 1.8 ps
+     - 290.0 to 296.9 ps, 6.9 ps
+     - 141.1 to 146.4 ps, 5.3 ps
    * - ``u_free_list.g_bank[4]`` gate
      - 224
-     - 281.0 to 285.8 ps, 4.8 ps
-     - 137.9 to 141.7 ps, 3.8 ps
+     - 291.0 to 293.1 ps, 2.1 ps
+     - 142.7 to 144.4 ps, 1.7 ps
    * - ``u_free_list.g_bank[5]`` gate
      - 224
-     - 283.6 to 289.0 ps, 5.5 ps
-     - 140.1 to 144.2 ps, 4.1 ps
+     - 284.5 to 286.3 ps, 1.8 ps
+     - 137.6 to 139.0 ps, 1.5 ps
    * - ``u_free_list.g_bank[6]`` gate
      - 224
-     - 285.5 to 287.8 ps, 2.3 ps
-     - 138.2 to 140.3 ps, 2.1 ps
+     - 290.1 to 292.3 ps, 2.2 ps
+     - 141.3 to 142.9 ps, 1.7 ps
    * - ``u_free_list.g_bank[7]`` gate
      - 224
-     - 292.3 to 295.4 ps, 3.1 ps
-     - 143.0 to 145.4 ps, 2.5 ps
+     - 284.9 to 289.4 ps, 4.5 ps
+     - 138.1 to 141.3 ps, 3.2 ps
    * - ``u_pin_tracker.g_context[0]`` gate
      - 256
-     - 291.2 to 306.0 ps, 14.8 ps
-     - 143.5 to 152.5 ps, 9.0 ps
+     - 299.7 to 311.6 ps, 11.9 ps
+     - 146.7 to 154.5 ps, 7.8 ps
    * - ``u_pin_tracker.g_context[1]`` gate
      - 256
-     - 293.5 to 304.2 ps, 10.8 ps
-     - 144.4 to 150.9 ps, 6.6 ps
+     - 298.2 to 310.2 ps, 11.9 ps
+     - 145.6 to 154.4 ps, 8.8 ps
    * - ``u_pin_tracker.g_context[2]`` gate
      - 256
-     - 288.7 to 301.7 ps, 13.0 ps
-     - 142.1 to 149.6 ps, 7.5 ps
+     - 301.4 to 307.4 ps, 6.0 ps
+     - 147.5 to 151.7 ps, 4.2 ps
    * - ``u_pin_tracker.g_context[3]`` gate
      - 256
-     - 290.9 to 302.3 ps, 11.5 ps
-     - 143.1 to 150.2 ps, 7.1 ps
+     - 298.5 to 306.0 ps, 7.6 ps
+     - 146.1 to 151.0 ps, 4.9 ps
    * - ``u_pin_tracker.u_held_gate`` gate
      - 256
-     - 299.3 to 303.1 ps, 3.9 ps
-     - 146.5 to 149.4 ps, 2.9 ps
+     - 284.8 to 293.7 ps, 8.8 ps
+     - 141.0 to 146.2 ps, 5.2 ps
    * - ``u_retire_unit`` gate
      - 248
-     - 284.9 to 298.9 ps, 14.0 ps
-     - 139.4 to 147.9 ps, 8.5 ps
+     - 294.6 to 306.1 ps, 11.6 ps
+     - 144.6 to 152.5 ps, 7.9 ps
    * - ``u_snapshot_store.u_east_gate`` gate
      - 132
-     - 288.5 to 297.0 ps, 8.5 ps
-     - 140.9 to 146.5 ps, 5.6 ps
+     - 293.7 to 300.8 ps, 7.1 ps
+     - 144.1 to 148.9 ps, 4.8 ps
    * - ``u_snapshot_store.u_west_gate`` gate
      - 132
-     - 290.3 to 300.8 ps, 10.5 ps
-     - 142.9 to 151.4 ps, 8.5 ps
+     - 294.8 to 308.0 ps, 13.2 ps
+     - 144.0 to 154.6 ps, 10.6 ps
    * - free tree (no clock gate)
      - 2,256
-     - 285.7 to 325.3 ps, 39.6 ps
-     - 147.4 to 168.9 ps, 21.4 ps
+     - 261.2 to 303.5 ps, 42.3 ps
+     - 134.6 to 157.7 ps, 23.1 ps
    * - snapshot macros
      - 10
-     - 308.7 to 319.2 ps, 10.5 ps
-     - 158.6 to 166.5 ps, 7.9 ps
+     - 278.6 to 298.4 ps, 19.8 ps
+     - 143.0 to 155.4 ps, 12.4 ps
 
 The port registers, against whose mean arrival the port budgets count, are
-clocked 275.5 ps after ``clk`` at SS on average and lie within 22.0 ps of that
-mean (sign-off clock check; limit 55.6 ps). The timing models are written with
+clocked 270.6 ps after ``clk`` at SS on average and lie
+within 25.4 ps of that mean (sign-off clock check, limit
+55.6 ps). The timing models are written with
 propagated clocks, so their arcs already hold the insertion delay, and the
 chip's tree is balanced against the models rather than against this table.
-The spread within the block, the 39.6 ps of the free tree included, is timed
-with the block's own paths and signed off with them.
+The spread within the block, that of the free tree included, is timed with
+the block's own paths and signed off with them.
 
 Reset
 -----
@@ -263,7 +267,13 @@ order. Shift runs at 100 MHz with ``scan_en`` at 1 and ``rst_n`` held at 1.
 Hand-off views
 --------------
 
-``make views-1.0`` writes every view of release 1.0's final database into
+The final database is built from a copy of the frozen sources under
+build/flagfish_ckpt_patched/tree/, to which make applies the patches in eco/
+in order. A full run of the flow synthesizes and lays out that copy with the
+floorplan, pin, outline and constraint scripts of the frozen design, so the
+outline, pins, pin order, modes and port budgets are those given above.
+
+``make views`` writes every view of the final database into
 build/flagfish_ckpt/views/ and then checks them. Times are in ps and
 capacitances in fF, the units of the kit's Liberty.
 
@@ -298,9 +308,10 @@ capacitances in fF, the units of the kit's Liberty.
    * - Netlist
      - ``flagfish_ckpt.v``, ``flagfish_ckpt_pg.v``
      - ``views``
-     - Final Verilog with scan, clock tree, repair buffers and the ECO's
-       threshold swaps, without and with supply pins (the first leaves out
-       fillers and taps). The snapshot macro is a black box. The project's
+     - Final Verilog with scan, clock tree, repair buffers, the SLVT
+       swaps of the flow's ECO stage and the driver copies of its slew
+       stage, without and with supply pins (the first leaves out fillers and
+       taps). The snapshot macro is a black box. The project's
        model ``sim/fakeram7_64x28.sv`` serves simulation, since the kit ships
        an empty stub.
    * - SPEF
@@ -364,20 +375,22 @@ of the sign-off procedure, a port without output delay, a renamed top cell, and 
 and an extra label. Cell count, area and slack are recorded
 with the runs, not here.
 
-On the signed-off database (``make signoff`` of commit f3f3adc) the check
-printed::
+On the signed-off database (``make signoff`` of commit 759ade9)
+the check printed::
 
    views: abstract 232.200 x 117.180 um, 503 pins, 503 ports
    views: GDS top cell flagfish_ckpt, 503 pin labels
-   views: func SDC in OpenSTA at SS, setup WNS 12.8 ps, hold WNS 23.9 ps, 669 drivers without loads or parasitics
-   views: shift SDC in OpenSTA at SS, setup WNS 4450.5 ps, hold WNS 23.9 ps, 669 drivers without loads or parasitics
-   views: func_ss model, clock to output up to 562.2 ps at 220 outputs, setup up to 149.4 ps at 262 inputs
-   views: func_ff model, clock to output up to 368.4 ps at 220 outputs, setup up to 96.7 ps at 262 inputs
+   views: func SDC in OpenSTA at SS, setup WNS 12.4 ps, hold WNS 27.3 ps, 659 drivers without loads or parasitics
+   views: shift SDC in OpenSTA at SS, setup WNS 4490.7 ps, hold WNS 27.3 ps, 659 drivers without loads or parasitics
+   views: func_ss model, clock to output up to 566.1 ps at 220 outputs, setup up to 168.9 ps at 262 inputs
+   views: func_ff model, clock to output up to 361.6 ps at 220 outputs, setup up to 86.2 ps at 262 inputs
+   views: shift_ss model, clock to output up to 566.1 ps at 220 outputs, setup up to 168.9 ps at 262 inputs
+   views: shift_ff model, clock to output up to 361.6 ps at 220 outputs, setup up to 86.2 ps at 262 inputs
    views: func models hold 746 arcs, shift models 748; only in shift: 2 (scan_en), only in func: 0 ()
    views: abstract, GDS, constraints and models pass
 
-The 669 drivers without loads or parasitics are cell outputs that drive no
-load, which the check counts and allows; a loaded driver without parasitics
+The drivers without loads or parasitics are cell outputs that drive no load,
+which the check counts and allows; a loaded driver without parasitics
 fails it. ``make test-views`` saw every
 planted fault reported.
 
@@ -402,10 +415,9 @@ checked the same way:
    tclsh scripts/check_exclusion.tcl build
    tclsh scripts/check_exclusion.tcl <chip build folder>
 
-In the signed-off run (``make signoff`` of commit f3f3adc) it read 65
-netlist, 27 LEF and 118 Liberty files under build/, before the views were
-written, and found no reference. Run again on the same folder once the views
-were written, it read 81, 29 and 126 and found none.
+In the signed-off run (``make signoff`` of commit 759ade9), which runs it
+after the sign-off command and the views, it read 100 netlist, 29 LEF and 126
+Liberty files under build/ and found no reference.
 
 Power
 -----
@@ -425,10 +437,12 @@ Each snapshot macro counts 0.5 mW, with all ten reading in the same cycle,
 which is 5 mW for the block's macros in all. The macro view's own placeholder
 energy is left out of the block's power figures.
 
-The signed-off run (``make signoff`` of commit f3f3adc) gives 20.25 mW at TT for
-the sign-off workload, and a static drop of 0.514% (3.60 mV) on VDD and 0.384% (2.69 mV) on VSS from
-the M9 pins. These are estimates: the power is read from a workload run without
-cell delays, and each macro is counted at the specification's 0.5 mW, since its
+The signed-off run (``make signoff`` of commit 759ade9) gives
+20.52 mW at TT for the sign-off workload, and a static drop of
+0.380% (2.66 mV) on VDD and
+0.360% (2.52 mV) on VSS from the M9 pins.
+These are estimates: the power is read from a workload run without cell
+delays, and each macro is counted at the specification's 0.5 mW, since its
 view is typical-only and its placeholder energy is left out.
 
 Abort latency
@@ -439,8 +453,7 @@ the edge that loads the first group renamed on the restored map into the
 dispatch register. The plan gives 3 cycles and the bound is 4. The testbench
 measures it in its workload run (``test=workload``) and reports the largest
 value seen as ``FIGURE abort_latency_cycles``, which the sign-off results list
-as ``bench_abort_latency_cycles`` against the bound. The workload run reports
-3 cycles.
+as ``bench_abort_latency_cycles`` against the bound.
 
 A directed bench (``tb/abort_latency_tb.sv``, run by ``make latency`` with
 Icarus on the RTL) measures every abort kind from its own reset, once with
@@ -475,29 +488,28 @@ one line per case and exits non-zero if any case fails.
      - 3
      - 3
 
-In the signed-off run (``make signoff`` of commit f3f3adc) ``make latency``
-printed ``PASS latency: 8 of 8 cases within the architecture's 3 cycles
-(bound 4), worst 3``, and the sign-off bench's workload run gave 3 cycles: the
-latency is unchanged from the architecture. In every case the probe is accepted at E+1. ``make test-latency`` runs the
-bench on copies of the RTL in which renaming waits 1, 2 or 30 more cycles
-after each restore (``tests/cases/latency/late_restore.tcl``), and each must
-fail: over the architecture's 3 cycles, over the bound of 4, and with no group
-renamed.
+In the signed-off run (``make signoff`` of commit 759ade9)
+``make latency`` printed ``PASS latency: 8 of 8 cases within the architecture's 3 cycles (bound 4), worst 3``, and the sign-off bench's
+workload run gave 3 cycles. In every case the
+probe is accepted at E+1. ``make test-latency`` runs the bench on copies of
+the RTL in which renaming waits 1, 2 or 30 more cycles after each restore
+(``tests/cases/latency/late_restore.tcl``), and each must fail: over the
+architecture's 3 cycles, over the bound of 4, and with no group renamed.
 
 What is not signed off
 ----------------------
 
-The sign-off command passed every check on the final database. The following
-rest on models, samples or the project's own estimates and are not signed off
-beyond what they state:
+The following rest on models, samples or the project's own estimates and are
+not signed off beyond what they state:
 
 - Paths into and out of the snapshot macros rest on the macro's typical-only
   Liberty view at every corner, so their slack at SS and FF is an estimate.
 - Power and static IR are estimates (see Power), and the drop of the chip's
   grid up to the block's M9 pins is not part of them.
-- DRC ran the kit's deck on the command's sample of 58 of the die's 288
-  windows. Markers in 14 rules that the kit's own cells also break were not
-  judged. The macros have no layout and count as their LEF pins in DRC and
+- DRC ran the kit's deck on the command's sample of 58
+  of the die's 288 windows. Markers in
+  14 rules that the kit's own cells also break were
+  not judged. The macros have no layout and count as their LEF pins in DRC and
   LVS, and the GDS holds an empty cell for each.
 - LVS traced metal and vias to the cells' pins; the kit has no LVS deck.
 - The timing models carry no derate and no driving cell on ``clk``; the parent
@@ -505,38 +517,8 @@ beyond what they state:
   paths at one corner and does not replace flat timing of the chip.
 - The clock insertion delay and its spread are measured by the project's own
   script, not by the sign-off command.
-- The cell count is 1.55 times the requirement's estimate of about 48,000
-  cells, with ``PIN_CONTEXTS`` at 4; the project keeps this open.
-- No layout-level ATPG or fault grading was run; scan is checked by shifting
+- The synthesized cell count, 74,360, is
+  1.55 times the requirement's estimate of about 48,000
+  cells with ``PIN_CONTEXTS`` at 4, and the project keeps this open.
+- No layout-level ATPG or fault grading was run. Scan is checked by shifting
   every chain of the final netlist.
-- In release 1.1 the ECO's own router checked the 22 rerouted nets against the
-  held wiring, and the command's DRC sample and routing check passed on the
-  result; spacing to the clock trunks' non-default rule was not tested apart,
-  because no rerouted net runs beside a trunk.
-
-Release 1.1
------------
-
-Release 1.1 changes the meaning of ``err_parity`` and ``err_cmd`` and adds
-the clear command (opcode 8), as the interface's section on release 1.1
-gives. For chip integration nothing else changes: the ports, their pins and
-order, the outline and notch, the clocks, the modes, the port budgets, the
-scan chains and the clock tree are those of release 1.0. The core's error
-logic must read each flag, clear it with opcode 8 once it has read it at 1,
-and read it again after the clear, instead of sampling a pulse in every
-cycle.
-
-The change is an ECO on release 1.0's routed database. Nine cells were added
-near the two flag registers and the command registers, no cell was moved or
-removed, and only the 22 nets that the ECO touched were routed again. Every
-other net keeps release 1.0's wiring exactly.
-
-``make views`` now writes the views of release 1.1 from the ECO's database
-into build/flagfish_ckpt_eco/views/, with the same files, names and check as
-above. ``make views-1.0`` still writes those of release 1.0 into
-build/flagfish_ckpt/views/. The abstract, the pin labels, the constraints of
-both modes and the timing models of release 1.1 carry the same pins, arcs and
-figures as release 1.0's (clock to output up to 562.2 ps at SS and 368.4 ps at
-FF, setup up to 149.4 ps at SS), so a parent that was timed against release
-1.0's models needs no new budget. The netlists, SPEF and GDS differ in the
-nine cells and the 22 nets.

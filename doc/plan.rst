@@ -770,7 +770,14 @@ setup misses are closed on the routed database. The ECO stage extracts the
 routed wires with OpenRCX and gives every cell on a path within 10 ps of setup
 at SS, and the driver of every net over the slew limit, its SLVT twin. The
 twins share the layout apart from the implant, so no wire changes. A net
-whose slew the swap does not cure needs a buffer and a routing ECO.
+whose slew the swap does not cure goes to the slew stage that follows: every
+net of more than eight loads with a load pin over 310 ps at SS or FF on the
+route's extraction gets a copy of its driver, fed from the same inputs and
+placed at the centre of the loads beyond the median of their spread, which it
+takes over. Only the touched nets are routed again, with every other net held
+as special wiring, and the result is extracted and timed at SS and FF. On a
+net of 99 loads over about 18 by 24 um the wire set the edge at FF, and no
+stronger driver brought it under the limit.
 
 Scan enable nets are split before detailed routing, at global route. Their
 loads are the ``SE`` pins of a cluster of registers and clock gates, and the
@@ -785,7 +792,7 @@ and has about 4 ns of setup slack in ``shift``, so the buffers cost nothing
 that sign-off times. The flow's own constraints leave ``scan_en`` free, and
 there the paths from ``scan_en`` to the clock gates' enables lose about 13 ps.
 An incremental detailed route on a routed database of this size routes every
-net again (about two hours), so this cannot be left to the ECO stage.
+net again (about two hours), so the split is made before detailed routing.
 
 Cell mix
 --------

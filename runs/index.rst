@@ -99,6 +99,26 @@ propagated clocks, from the flow's estimates or, where named, from ``signoff``.
      - 77,048
      - 20,594
      - eco_status.rst
+   * - 0c5c15a
+     - release 1.2: ``make final`` of the patched sources from a clean clone, and its first ``make signoff``, which failed only on slew at FF (31 pins)
+     - +11.1 (signoff, func SS)
+     - 0
+     - +3.1 ps at FF (signoff)
+     - 0 (global route)
+     - 0
+     - 76,836
+     - 20,594
+     - queued_abort.rst
+   * - 759ade9
+     - release 1.2: slew stage of commit b887c21 on that database (2 cells, 6 nets routed alone), then one ``make signoff`` in the same clone (lock compared)
+     - +12.4 (signoff, func SS)
+     - 0
+     - +2.5 ps at FF (signoff)
+     - 0 (global route)
+     - 0
+     - 76,838
+     - 20,594
+     - queued_abort.rst
 
 The die area of the first two rows is the free area of the L that utilization counts
 against; from commit a21052c on it is the area of the L outline (20,594.4 um2, with
