@@ -197,6 +197,12 @@ faults, the clock report, and then the exclusion check (100 netlist, 29 LEF
 and 126 Liberty files, no reference): ``signoff: 17 passed, 0 failed`` in 30
 minutes (1,812 s) at a peak of 9.9 GB.
 
+``signoff run signoff/flagfish_ckpt.toml --release -j 10`` on the clone's
+database after the run of record compared the record it wrote::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS flagfish_ckpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table:: Release 1.1 (run of record of commit deb2219) against release 1.2 (commit 759ade9), sign-off figures
    :header-rows: 1
 

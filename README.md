@@ -42,8 +42,10 @@ command, which commit 759ade9 removes. The run of record is `make signoff THREAD
 commit 759ade9 in the same clone: every stage was up to date, the command ended
 **SIGNOFF PASS** with 28 checks passed and the lock compared, and every own check passed
 on the final database (`signoff: 17 passed, 0 failed`, counting the final stage and the
-command), in 30 minutes at a peak of 9.9 GB. The figures below come from that run unless
-the row names another.
+command), in 30 minutes at a peak of 9.9 GB. `signoff run --release` of the same
+configuration on the clone's database then ended **SIGNOFF PASS** with 29 checks passed
+and runs/signoff.csv compared item by item (18 of 18), in 21 minutes at 10 jobs. The
+figures below come from the run of record unless the row names another.
 
 | target (specification) | release 1.2 | run |
 |---|---|---|
@@ -81,13 +83,14 @@ the row names another.
 | 1.1 | deb2219 | `err_parity` and `err_cmd` held until cleared by opcode 8 | ECO on release 1.0's routed database: 9 cells added, 22 nets rerouted (runs/eco_status.rst) |
 | 1.2 | 759ade9 | aborts of slots still in Q illegal; holds drain from the cycle after a commit or exception | new run of the flow on the patched sources, and a slew stage (runs/queued_abort.rst) |
 
-Each release rebuilds from its own commit. The main checkout builds release 1.2.
+Each release rebuilds from its own commit. The main checkout builds release 1.2; the
+commits after 759ade9 change only documents and run records.
 
 ## RTL freeze
 
 The RTL is frozen at commit a21052c. Later changes reach it only as patches in eco/,
-each with a reason from a report, a review finding or a failing test. The outline was frozen with it: 232.20 x 117.18 um less
-a 115.02 x 57.51 um notch, a die area of 20,594.4 um2 and a free area of 19,844.4 um2. It
+each with a reason from a report, a review finding or a failing test. The outline was
+frozen with it: 232.20 x 117.18 um less a 115.02 x 57.51 um notch, a die area of 20,594.4 um2 and a free area of 19,844.4 um2. It
 was sized from the synthesized area at 46% utilization of the free area (45.96% at
 floorplan), and `flow/floorplan.tcl` now takes it as a fixed input, so that no later
 netlist change moves it; `make check-floorplan` fails on any other die.
@@ -152,7 +155,6 @@ stays open or unchecked in it:
   picoseconds worse than the block alone.
 - The slew stage splits only nets of more than eight loads with a pin over 310 ps; in
   this run it split two (runs/queued_abort.rst).
-
 - Release 1.2 is built and tested at `PIN_CONTEXTS` = 4 only. The bench cannot set the
   parameter, so the mends are not simulated at 8, although neither depends on the count
   beyond the width of the context masks.
