@@ -76,9 +76,9 @@ grid joins the block.
 
 Every output leaves from a port register, and every data input is captured
 in one. ``dec_valid``, ``disp_ready``, ``ret_valid``, ``cmd_valid`` and
-``cmd_data[31:28]`` also reach handshake logic before their first flop, which
-the interface document lists under Ports, and the port budgets time those
-paths. ``clk``, ``rst_n`` and ``scan_en`` are not captured. The budgets assume
+``cmd_data[31:28]`` also reach handshake logic before their first flop, and
+``dec_uop`` passes a select into the head entry of D. The interface document
+lists these inputs under Ports, and the port budgets time those paths. ``clk``, ``rst_n`` and ``scan_en`` are not captured. The budgets assume
 a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output.
 
 Clocks and modes

@@ -468,7 +468,8 @@ Port budgets
 
 Every output leaves from a port register, and the data inputs are captured
 in port registers. A few inputs also reach logic before their first flop:
-``dec_valid`` the valid bits of D and ``dec_ready``, ``disp_ready`` the load
+``dec_valid`` the valid bits of D and ``dec_ready``, ``dec_uop`` the head
+entry of D through the select with its second entry, ``disp_ready`` the load
 and hold of Q and ``disp_valid``, ``ret_valid`` the valid bit of T1, and
 ``cmd_valid`` with ``cmd_data[31:28]`` the ``ret_ready`` flop through the
 abort-opcode decode. The budgets below cover these paths to the flops that
