@@ -32,20 +32,19 @@ unchanged flow on that copy, with the frozen outline, pins and constraints, beca
 drain mend is a term per tag: synthesis gives 74,360 cells against release 1.1's 73,601,
 where release 1.1's ECO added 9. The run record is runs/queued_abort.rst.
 
-**Status: SIGNOFF PASS.** The layout stages ran as `make final THREADS=10` of commit
-0c5c15a in a clean clone beside the main checkout (2 h 53 min, peak 27.3 GB). The first
-sign-off of that database failed only on slew at FF (31 pins of one 99-load net at up to
-328.3 ps against 320 ps), so a slew stage on the routed database now splits such nets
-(commit b887c21). `make signoff` of that commit in the clone ran the stage and the final
-database (19 minutes), and its own exclusion check then failed on a race with the
-command, which commit 759ade9 removes. The run of record is `make signoff THREADS=10` of
-commit 759ade9 in the same clone: every stage was up to date, the command ended
-**SIGNOFF PASS** with 28 checks passed and the lock compared, and every own check passed
-on the final database (`signoff: 17 passed, 0 failed`, counting the final stage and the
-command), in 30 minutes at a peak of 9.9 GB. `signoff run --release` of the same
-configuration on the clone's database then ended **SIGNOFF PASS** with 29 checks passed
-and runs/signoff.csv compared item by item (18 of 18), in 21 minutes at 10 jobs. The
-figures below come from the run of record unless the row names another.
+**Status: SIGNOFF PASS.** The run of record is `make signoff THREADS=10` of commit
+759ade9 in a clean clone beside the main checkout. Its layout stages come from `make
+final THREADS=10` of commit 0c5c15a in the same clone (2 h 53 min, peak 27.3 GB), and its
+slew stage and final database from `make signoff` of commit b887c21 (19 minutes). In the
+run of record make found every stage up to date. The command ended **SIGNOFF PASS** with
+28 checks passed and the lock compared, and every own check passed on the final database
+(`signoff: 17 passed, 0 failed`, counting the final stage and the command), in 30 minutes
+at a peak of 9.9 GB. `signoff run --release` of the same configuration on the clone's
+database then ended **SIGNOFF PASS** with 29 checks passed and runs/signoff.csv compared
+item by item (18 of 18), in 21 minutes at 10 jobs. The slew stage splits a net of more
+than eight loads with a load pin over 310 ps of slew at SS or FF; the failed first
+sign-off that led to it is in runs/queued_abort.rst. The figures below come from the run
+of record unless the row names another.
 
 | target (specification) | release 1.2 | run |
 |---|---|---|
@@ -83,8 +82,11 @@ figures below come from the run of record unless the row names another.
 | 1.1 | deb2219 | `err_parity` and `err_cmd` held until cleared by opcode 8 | ECO on release 1.0's routed database: 9 cells added, 22 nets rerouted (runs/eco_status.rst) |
 | 1.2 | 759ade9 | aborts of slots still in Q illegal; holds drain from the cycle after a commit or exception | new run of the flow on the patched sources, and a slew stage (runs/queued_abort.rst) |
 
-Each release rebuilds from its own commit. The main checkout builds release 1.2; the
-commits after 759ade9 change only documents and run records.
+Each release rebuilds from its own commit. The main checkout builds release 1.2, and the
+later commits change no source, script or constraint that make builds from. Release
+1.1's ECO script `flow/status_eco.tcl` and configuration `signoff/flagfish_ckpt_eco.toml`
+are kept outside make and CI, and they run at commit deb2219, where make builds release
+1.1.
 
 ## RTL freeze
 
@@ -137,11 +139,11 @@ run's detailed route at 10 threads.
 | sim/ | behavioural model of `fakeram7_64x28` (the kit ships an empty stub) |
 | model/, tb/ | reference model, self-checking testbench and the directed abort latency bench |
 | constraints/ | SDC of the `func` and `shift` modes and of the flow |
-| flow/ | platform set-up, synthesis, floorplan, power grid, scan, placement, clock tree, routing, SLVT swap stage, final database, hand-off views |
+| flow/ | platform set-up, synthesis, floorplan, power grid, scan, placement, clock tree, routing, SLVT swap and slew stages, final database, hand-off views, release 1.1's ECO stage |
 | scripts/ | the project's own checks |
 | tests/cases/ | planted bad inputs for the own checks |
 | eco/ | the patches of releases 1.1 and 1.2 to the frozen sources |
-| signoff/ | sign-off configuration, locked limits, open items |
+| signoff/ | sign-off configurations of the block and of release 1.1's ECO, locked limits, open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, records, sign-off record, layout pictures, study scripts (runs/studies/) |
 
